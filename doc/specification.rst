@@ -270,16 +270,18 @@ Capture
 
 A capture records 256 pairs of the predistorter output u (the values on
 ``out_i``/``out_q``), the observation y and the table position of u's sample.
-The reference side is delayed by LOOP_DELAY cycles (0 to 15): an observation
-driven on ``obs_*`` in the same cycle as an output sample on ``out_*`` pairs
-with it when LOOP_DELAY is 0, and each unit of LOOP_DELAY pairs it with an
-output one cycle older.
+The reference side is delayed by LOOP_DELAY cycles (0 to 15). The
+observation taken into the observation register at edge n pairs, when
+LOOP_DELAY is 0, with the output sample that left the I/Q output register at
+the same edge n, and each unit of LOOP_DELAY pairs it with the output one edge
+older.
 
 A capture is armed by an AXI command. It starts at the first cycle in which
 the delayed reference is a valid sample with its slot marker set. From then
 on, every cycle in which both the delayed reference and the observation are
 valid is a candidate, and candidates 0, D, 2D and so on are recorded until 256
-pairs are held. D is the DECIMATION register (16 or more). Pair k goes to
+pairs are held. The start cycle itself is candidate 0 if its observation is
+valid. D is the DECIMATION register (16 or more). Pair k goes to
 address k of the capture buffer as
 
 .. list-table::
@@ -362,8 +364,9 @@ that every result is exact and repeatable:
 Basis term m (0 to 7) is (k, j) = (m >> 1, m & 1). The matrix is
 a_mn = float(M_(k_m + k_n)(j_m + j_n)) plus RIDGE on the diagonal (a float
 add), and the right-hand side is b_m = float(B_(k_m j_m)) times 2^-2 (an
-exponent change). The scales of w and v then cancel, so a pair with u = z
-gives unity gain.
+exponent change). The scales of w and v then cancel, so pairs with u = z give
+unity gain, apart from the truncation of the terms, which can move the fitted
+surface by about 1% at the table's edges.
 
 Elimination runs on the upper triangle, without pivoting:
 
@@ -404,7 +407,8 @@ are separate, so one chain's solve overlaps the other chain's point pass, and
 chains are served in the order their captures completed (chain 0 first on a
 tie). A low pivot ends the fit with no swap, sets the chain's low-pivot event
 and returns it to IDLE. After its point pass a chain requests the swap if its
-swap enable is set, and returns to IDLE otherwise.
+swap enable is set, and returns to IDLE otherwise. The AXI swap command does
+not depend on the swap enable, which gates only the swap after a fit.
 
 When both captures complete together, the refit takes one solve plus both
 point passes: at most 256 + 2048 / LANES cycles. Each chain's REFIT_CYCLES
