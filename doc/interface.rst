@@ -264,9 +264,32 @@ observation input register, so the top adds no register on them.
 
 The engine never drives ``mem_rd_valid`` in a cycle in which the chain is
 capturing, so ``mem_rd_data`` is never shared between a read and a pair.
-``mem_swap_req`` is seen by the chain two cycles after the engine drives it,
-and the commit pulse reaches the engine two cycles after the committing sample
-enters stage 0.
+
+.. list-table:: Pin-to-pin timing of the partition
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - ``mem_rd_valid`` driven after edge E
+     - ``mem_rd_done`` and ``mem_rd_data`` change after edge E + 3
+   * - ``mem_wr*_valid`` driven after edge E
+     - the macro is written at edge E + 2
+   * - ``mem_swap_req`` driven after edge E
+     - seen from edge E + 2; the first valid slot-marked sample taken into
+       stage 0 at an edge N >= E + 2 commits
+   * - commit at edge N
+     - ``mem_swap_commit``, ``mem_active_set`` and ``mem_set_valid`` change
+       after edge N + 1; ``mem_swap_done`` is high for the cycle after edge
+       N + 39; the request is ignored from N + 1 to N + 39
+   * - ``mem_cap_start`` driven after edge E
+     - the first output considered is the one driven after edge E + 1
+   * - observation taken at edge t and recorded
+     - ``mem_cap_valid`` with the pair after edge t + 3
+   * - ``mem_cap_stop`` driven after edge S
+     - no pair whose observation arrives after edge S is recorded; the pair
+       before can still appear after edge S + 2
+   * - ``cfg_offset`` of -4
+     - taken as -3
 
 Register map
 ------------

@@ -165,10 +165,13 @@ at the floor stays at the floor.
 Supply map
 ~~~~~~~~~~
 
-* stage 30: t = max(v3, floor), product t * scale
+* t = max(v3, floor), formed at stage 29 as the third pass's maximum against
+  max(r, floor)
+* stage 30: the product t * scale, in carry-save form
 * stage 31: sup = min(4095, max(0, ((t * scale + 2048) >> 12) + supply_offset))
 * stage 32: supply target register, and the supply index
-  sidx(n) = sup(n) + ((mu * (sup(n-1) - sup(n)) + 128) >>> 8)
+  sidx(n) = sup(n) + ((mu * (sup(n-1) - sup(n)) + 128) >>> 8), kept in
+  carry-save form and resolved into the table index register at stage 33
 
 ``scale`` is unsigned with 12 fraction bits, ``supply_offset`` is signed, and
 ``mu`` is the Farrow fraction. The supply index is the supply at the same
@@ -250,7 +253,8 @@ from the state that zero input with the current settings gives, which the
 hardware reaches once it has run for 64 cycles after a core reset or after the
 last change of a setting. Samples that enter within that window are passed
 with their valid flags and alignment intact, but their values may differ from
-the model. The bench compares values only outside that window.
+the model, and in a four-state simulation ``env_supply`` may be unknown there.
+The bench compares values only outside that window.
 
 Table swap
 ~~~~~~~~~~
@@ -523,7 +527,9 @@ Memories
 The two fakeram macros are single-port: one read or one write a cycle, with
 read data in the next cycle. The register file has a read and a write port,
 both on ``core_clk``. The kit's model of it has the wrong ports, so the
-project carries its own (``rtl/fakeregfile_64x64.v``). Every SRAM model is
+project carries its own (``tb/models/fakeregfile_64x64.v``), beside models
+of the two fakeram macros, because the kit's fakeram models OR a write into the
+old word. Every SRAM model is
 typical-only, so SRAM timing and power figures are estimates.
 
 Sizing
