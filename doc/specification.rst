@@ -274,11 +274,12 @@ Capture
 
 A capture records 256 pairs of the predistorter output u (the values on
 ``out_i``/``out_q``), the observation y and the table position of u's sample.
-The reference side is delayed by LOOP_DELAY cycles (0 to 15). The
-observation taken into the observation register at edge n pairs, when
-LOOP_DELAY is 0, with the output sample that left the I/Q output register at
-the same edge n, and each unit of LOOP_DELAY pairs it with the output one edge
-older.
+The reference side is delayed by LOOP_DELAY cycles (0 to 15). An
+observation driven on ``obs_*`` while an output sample is on ``out_*`` pairs
+with that sample when LOOP_DELAY is 0, and each unit of LOOP_DELAY pairs it
+with the output one cycle older. In clock edges, the observation taken into
+the observation register at edge n pairs with the output that left the I/Q
+output register at edge n - 1 - LOOP_DELAY.
 
 A capture is armed by an AXI command. It starts at the first cycle in which
 the delayed reference is a valid sample with its slot marker set. From then

@@ -273,8 +273,10 @@ class Capture:
 def capture(lines, obs_valid, obs_i, obs_q, loop_delay, decimation, armed_line=0):
     """Pairs recorded from the output lines of run_chain and the observation per line.
 
-    The reference of line t is the I/Q output of line t - loop_delay. Returns None if the
-    capture never starts; words may hold fewer than 256 pairs if the stream ends first.
+    The observation of line t is driven while output line t - 1 is on the ports, so at
+    LOOP_DELAY 0 it pairs with that output, and with one older output for each unit of
+    LOOP_DELAY. Returns None if the capture never starts; words may hold fewer than 256
+    pairs if the stream ends first.
     """
     decimation = max(16, decimation)
     start = None
@@ -282,7 +284,7 @@ def capture(lines, obs_valid, obs_i, obs_q, loop_delay, decimation, armed_line=0
     words = []
     recorded = []
     for t in range(armed_line, len(obs_valid)):
-        reference = t - loop_delay
+        reference = t - 1 - loop_delay
         if reference < 0:
             continue
         reference_valid = int(lines["out_valid"][reference])

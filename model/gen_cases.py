@@ -359,7 +359,7 @@ def observe(lines, loop_delay, gaps):
     valid = np.zeros(count, dtype=np.int64)
     obs_i = np.zeros(count, dtype=np.int64)
     obs_q = np.zeros(count, dtype=np.int64)
-    source = np.arange(count) - loop_delay
+    source = np.arange(count) - 1 - loop_delay
     ok = source >= 0
     valid[ok] = lines["out_valid"][source[ok]]
     obs_i[ok], obs_q[ok] = pa_model(lines["out_i"][source[ok]], lines["out_q"][source[ok]],

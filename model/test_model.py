@@ -373,17 +373,18 @@ def test_capture_selection_and_layout():
     obs_i = rng.integers(-2048, 2048, count)
     obs_q = rng.integers(-2048, 2048, count)
     delay = 9
+    lag = delay + 1
     result = model.capture(lines, obs_valid, obs_i, obs_q, delay, 23)
-    assert result.start_line == 509
-    candidates = [t for t in range(509, count) if lines["out_valid"][t - delay] and obs_valid[t]]
+    assert result.start_line == 510
+    candidates = [t for t in range(510, count) if lines["out_valid"][t - lag] and obs_valid[t]]
     assert result.lines == candidates[0:23 * 256:23]
     t = result.lines[7]
     word = result.words[7]
-    assert word >> 52 == lines["out_i"][t - delay] & 0xFFF
+    assert word >> 52 == lines["out_i"][t - lag] & 0xFFF
     assert (word >> 28) & 0xFFF == obs_i[t] & 0xFFF
-    assert (word >> 10) & 0x3F == lines["sidx6"][t - delay]
-    assert word & 0x3FF == lines["eidx"][t - delay]
-    assert model.unpack_pair(word)[:4] == (lines["out_i"][t - delay], lines["out_q"][t - delay],
+    assert (word >> 10) & 0x3F == lines["sidx6"][t - lag]
+    assert word & 0x3FF == lines["eidx"][t - lag]
+    assert model.unpack_pair(word)[:4] == (lines["out_i"][t - lag], lines["out_q"][t - lag],
                                            obs_i[t], obs_q[t])
     assert len(model.capture(lines, obs_valid, obs_i, obs_q, delay, 3).lines) == 256
     assert model.capture(lines, obs_valid, obs_i, obs_q, delay, 3).lines[1] == candidates[16]
