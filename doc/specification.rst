@@ -363,7 +363,9 @@ that every result is exact and repeatable:
   27-bit sum or difference is normalized and truncated to 24 bits; the sign
   is that of the larger operand, and an exact zero is +0
 * reciprocal: q = floor(2^47 / m) for the 24-bit significand m, with exponent
-  253 - e, or significand 1.0 and exponent 254 - e when m is a power of two
+  253 - e, or significand 1.0 and exponent 254 - e when m is a power of two;
+  it is taken only of a pivot that passed the check, so its operand is never
+  zero
 * integer to float: the 40-bit sum, truncated to 24 significant bits
 
 Basis term m (0 to 7) is (k, j) = (m >> 1, m & 1). The matrix is
