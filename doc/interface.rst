@@ -337,7 +337,9 @@ registers are at 0x0100 + 0x40 c. Every setting resets with the core domain.
      - ALIGN_OFFSET
      - RW
      - 0
-     - 2:0 signed offset; a write saturates to -3 to +3; reads sign-extended
+     - 2:0 signed offset; the written word, with byte strobes applied to the
+       sign-extended read value, is taken as signed and saturated to -3 to +3;
+       reads sign-extended
    * - 0x0108
      - FLOOR
      - RW
@@ -367,7 +369,8 @@ registers are at 0x0100 + 0x40 c. Every setting resets with the core domain.
      - DECIMATION
      - RW
      - 16
-     - 15:0; a write below 16 gives 16
+     - 15:0; the written word, with byte strobes applied, is taken as
+       unsigned and saturated to 16 to 65535
    * - 0x0120
      - GAIN_INV
      - RW
@@ -448,7 +451,8 @@ follows. Register accesses answer in the cycle after the handshake. Memory
 accesses go through the engine and answer within 8 cycles. When a write and a
 read wait together, they alternate, and after an AXI reset the write goes
 first. Register writes honour ``s_axi_wstrb`` byte by byte; memory writes
-need all four strobes and answer SLVERR otherwise.
+need all four strobes and answer SLVERR otherwise. A write to a read-only
+register is ignored and answers OKAY.
 
 Where requests meet
 -------------------

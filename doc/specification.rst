@@ -465,11 +465,18 @@ taken from the last flop, so it is asserted and released on a clock edge.
 Both synchronizers run on ``core_clk``, which never stops, so the AXI reset
 reaches the bus interface even while ``axi_clk`` is held.
 
-The divider is cleared while both synchronized resets are asserted, and only
-then, so ``axi_clk`` and its phase are known after a full reset and neither
-reset alone stops it. When the clear ends, each functional reset is held for
+The divider is cleared once both synchronized resets have been asserted for
+four core cycles, and only while both stay asserted, so the registers on
+``axi_clk`` take the reset before their clock stops, ``axi_clk`` and its phase
+are known after a full reset, and neither reset alone stops it.
+``s_axi_aclk`` is held low from at most six core cycles after both pins are
+low. After a synchronizer releases, each functional reset is held for at least
 four more core cycles, so the registers on ``axi_clk`` see at least two edges
-in reset.
+in reset even after a pin pulse shorter than a cycle.
+
+A pin reset reaches the logic behind it within five core cycles. A transfer
+accepted before then may still be answered, so the master ignores responses
+while ``s_axi_aresetn`` is low, which must last at least 8 core cycles.
 
 .. list-table::
    :header-rows: 1
