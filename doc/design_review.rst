@@ -42,14 +42,15 @@ covers it. Runs are named by their plusargs (``test=...``).
      - serious
      - Ridge, forgetting factor, pivot threshold with a status event,
        per-chain enables, no fit of a chain with a pending swap, cancel.
-     - ``test=refit`` (constant supply, chain 1 idle, low pivot, cancel)
+     - ``test=fits`` (constant supply, low pivot), ``test=refit`` (chain 1
+       armed with no traffic), ``test=memory`` (cancel, too-late cancel)
    * - R4
      - With the settings on the AXI reset, an AXI reset alone changes live
        settings; with the engine in core reset, a shadow write is accepted.
      - serious
      - Settings take the core reset; the AXI reset clears only the bus
        interface; AXI accepts only ID and STATUS during a core reset.
-     - ``test=resets``
+     - ``test=resets``, ``test=refit`` (AXI reset in mid-capture)
    * - R5
      - The divider cleared by the core reset stops ``s_axi_aclk``; with no
        reset it stays unknown in a four-state simulation.
@@ -99,7 +100,8 @@ covers it. Runs are named by their plusargs (``test=...``).
      - The swap commits at stage 0; a later cancel is reported too late; the
        chain is busy, and its memories answer SLVERR, from the swap request
        to its end.
-     - ``test=refit`` (cancel, too-late cancel), ``test=memory``
+     - ``test=memory`` (cancel and too-late cancel swept across the commit,
+       SLVERR while busy), ``test=refit`` (SLVERR while fitting)
    * - S3
      - A core reset while an accepted memory read is in the engine hangs the
        bus; an AXI reset during one lets the stale reply answer the next
@@ -114,7 +116,8 @@ covers it. Runs are named by their plusargs (``test=...``).
      - serious
      - Clearing a chain's capture enable ends its capture; each chain is
        solved when its own capture ends; busy chains answer SLVERR.
-     - ``test=refit`` (chain 1 idle, capture stopped)
+     - ``test=refit`` (chain 1 armed with no traffic), ``test=memory``
+       (stopped capture)
    * - S5
      - A reset synchronizer whose output asserts asynchronously hits
        synchronous logic inside its setup window, so a write in flight can
@@ -129,4 +132,4 @@ covers it. Runs are named by their plusargs (``test=...``).
      - serious
      - The supply index is interpolated with the same fraction at stage 32;
        the supply output is unchanged.
-     - directed chain case with mu = 192 on rising and falling supply
+     - ``test=datapath`` (case ``farrow_supply``, mu = 192 across all rows)

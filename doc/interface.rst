@@ -448,11 +448,12 @@ The slave handles one transfer at a time. A write is taken when
 ``s_axi_wready`` rise together for one cycle, and ``s_axi_bvalid`` follows.
 A read is taken with ``s_axi_arready`` for one cycle, and ``s_axi_rvalid``
 follows. Register accesses answer in the cycle after the handshake. Memory
-accesses go through the engine and answer within 8 cycles. When a write and a
-read wait together, they alternate, and after an AXI reset the write goes
-first. Register writes honour ``s_axi_wstrb`` byte by byte; memory writes
-need all four strobes and answer SLVERR otherwise. A write to a read-only
-register is ignored and answers OKAY.
+accesses go through the engine and answer within 8 cycles of ``s_axi_aclk``
+after the handshake. When a write and a read wait together, the slave takes
+the kind it did not take last, and after an AXI reset the write goes first.
+Register writes honour ``s_axi_wstrb`` byte by byte. A memory write with fewer
+than four strobes answers SLVERR and changes nothing, the staging register
+included. A write to a read-only register is ignored and answers OKAY.
 
 Where requests meet
 -------------------
@@ -486,7 +487,8 @@ Where requests meet
    * - AXI transfer other than ID or STATUS while the core domain is in reset
      - held off (no ready) until the reset ends
    * - core reset during an accepted memory access
-     - SLVERR response
+     - SLVERR if the access is still open when the reset reaches the engine;
+       one that finished before answers normally
    * - AXI reset during a memory access
      - no response; the engine's reply is discarded before the next memory
        access starts

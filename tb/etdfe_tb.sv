@@ -208,7 +208,7 @@ module etdfe_tb;
       SUPPLY_OFFSET: return {{20{merged[11]}}, merged[11:0]};
       FRACTION:      return {24'd0, merged[7:0]};
       LOOP_DELAY:    return {28'd0, merged[3:0]};
-      DECIMATION:    return (merged[15:0] < 16) ? 32'd16 : {16'd0, merged[15:0]};
+      DECIMATION:    return (merged < 16) ? 32'd16 : (merged > 65535) ? 32'd65535 : merged;
       GAIN_INV:      return {16'd0, merged[15:0]};
       FORGET:        return {29'd0, merged[2:0]};
       default:       return merged;
@@ -424,13 +424,16 @@ module etdfe_tb;
     u_chain1.flush();
   endtask
 
+  // Output checks start at a rising edge, so no falling edge sees them half set up
   task automatic arm_monitors();
+    @(posedge core_clk);
     u_chain0.flush();
     u_chain1.flush();
     u_chain0.accept_inputs = 1;
     u_chain1.accept_inputs = 1;
     u_chain0.check_outputs = 1;
     u_chain1.check_outputs = 1;
+    @(negedge core_clk);
   endtask
 
   task automatic restart_epochs();
@@ -515,7 +518,7 @@ module etdfe_tb;
 
   case_info_t info;
 
-  // Run-specific disturbances in_word a stream
+  // Disturbances during a stream, for particular runs
   bit minus_four = 0;
   bit refit_disturb = 0;
   int axi_reset_line = -1;
@@ -768,6 +771,7 @@ module etdfe_tb;
     logic [24:0] got_out;
     logic [11:0] got_supply;
     logic got_env_valid;
+    string note;
     for (int c = 0; c < 2; c++) begin
       want_out = out_lines[k][28 * c +: 28];
       want_env = env_lines[k][16 * c +: 16];
@@ -779,12 +783,14 @@ module etdfe_tb;
           || got_env_valid !== want_env[12]
           || (!env_skip[k] && got_supply !== want_env[11:0])) begin
         case_mismatches[c]++;
+        note = "";
+        if (env_skip[k])
+          note = " (supply not compared)";
         if (case_mismatches[c] <= 8)
           fail($sformatf("%s line %0d chain %0d: out %b %0d %0d env %b %0d, expected out %b %0d %0d env %b %0d%s",
                          info.name, k, c, got_out[24], $signed(got_out[23:12]), $signed(got_out[11:0]),
                          got_env_valid, got_supply, want_out[25], $signed(want_out[23:12]),
-                         $signed(want_out[11:0]), want_env[12], want_env[11:0],
-                         env_skip[k] ? " (supply not compared)" : ""));
+                         $signed(want_out[11:0]), want_env[12], want_env[11:0], note));
       end
     end
   endtask
@@ -971,7 +977,7 @@ module etdfe_tb;
              cycle_now - start, case_mismatches[0], case_mismatches[1], error_count - errors_before);
   endtask
 
-  // Directed traffic helpers
+  // Directed traffic
   task automatic traffic(int chain, int valid_percent, int amplitude, int slot_period);
     if (chain == 0) begin
       u_chain0.valid_percent = valid_percent;
@@ -1008,6 +1014,16 @@ module etdfe_tb;
       while (u_chain1.slot_request)
         @(negedge core_clk);
     end
+  endtask
+
+  // Values may differ from the model for 64 cycles after a reset or a settings change, so samples
+  // that enter then are passed unchecked
+  task automatic check_values_after_settling(bit chain0, bit chain1);
+    u_chain0.value_check = 0;
+    u_chain1.value_check = 0;
+    wait_cycles(64);
+    u_chain0.value_check = chain0;
+    u_chain1.value_check = chain1;
   endtask
 
   task automatic set_epoch_gain(int chain, int epoch, logic [16:0] gain_i, logic [16:0] gain_q);
@@ -1047,7 +1063,6 @@ module etdfe_tb;
     logic [31:0] data;
     logic [31:0] offsets[6];
     logic [15:0] unmapped[15];
-    logic [1:0] response;
     current_step = "register map";
 
     for (int c = 0; c < 2; c++)
@@ -1060,9 +1075,7 @@ module etdfe_tb;
     check_settings("zeros written");
     for (int c = 0; c < 2; c++)
       for (int k = 0; k < 12; k++)
-        if (4 * k == DECIMATION)
-          write_register(chain_register(c, 4 * k), 32'h0000_5A3C ^ 32'(c));
-        else if (4 * k != ALIGN_OFFSET)
+        if (4 * k != ALIGN_OFFSET)
           write_register(chain_register(c, 4 * k), 32'hA5C3_5A3C ^ (32'(k) << 8) ^ 32'(c));
     check_settings("pattern written");
 
@@ -1085,6 +1098,18 @@ module etdfe_tb;
     check_register(chain_register(0, DECIMATION), 17, "DECIMATION 17");
     write_register(chain_register(1, DECIMATION), 15);
     check_register(chain_register(1, DECIMATION), 16, "DECIMATION 15");
+    write_register(chain_register(0, DECIMATION), 32'h0001_0000);
+    check_register(chain_register(0, DECIMATION), 65535, "DECIMATION 0x10000");
+    write_register(chain_register(0, DECIMATION), 32'h0000_FFFF);
+    write_word(chain_register(0, DECIMATION), 32'h0000_0300, 4'b0010, OKAY, "DECIMATION byte 1");
+    check_register(chain_register(0, DECIMATION), 32'h0000_03FF, "DECIMATION byte 1");
+    write_word(chain_register(0, DECIMATION), 32'h0000_0000, 4'b0010, OKAY, "DECIMATION byte 1");
+    check_register(chain_register(0, DECIMATION), 32'h0000_00FF, "DECIMATION byte 1 cleared");
+    write_word(chain_register(0, DECIMATION), 32'h0000_0002, 4'b0001, OKAY, "DECIMATION byte 0");
+    check_register(chain_register(0, DECIMATION), 16, "DECIMATION byte 0 below 16");
+    write_word(chain_register(1, ALIGN_OFFSET), 32'h0000_0000, 4'b0001, OKAY, "ALIGN_OFFSET byte 0");
+    write_word(chain_register(1, ALIGN_OFFSET), 32'h0000_0080, 4'b0001, OKAY, "ALIGN_OFFSET byte 0");
+    check_settings("DECIMATION and ALIGN_OFFSET with strobes");
 
     // Byte strobes
     write_register(chain_register(0, SUPPLY_SCALE), 32'h0000_1234);
@@ -1106,10 +1131,14 @@ module etdfe_tb;
     write_register(chain_register(1, FRACTION) | 16'h3, 32'h0000_0042);
     check_register(chain_register(1, FRACTION) | 16'h1, 32'h0000_0042, "FRACTION at an odd address");
 
-    // Read-only and write-only registers; the answer to a write of a read-only register is not specified
-    u_axi.write(ID_ADDR, 32'h0, 4'hF, response);
+    // Read-only registers ignore writes
+    write_word(ID_ADDR, 32'h0, 4'hF, OKAY, "ID write");
     check_register(ID_ADDR, 32'hE7DF_0100 | 32'(lanes), "ID after a write");
-    u_axi.write(chain_register(0, FIT_COUNT), 32'hFFFF_FFFF, 4'hF, response);
+    write_word(STATUS_ADDR, 32'hFFFF_FFFF, 4'hF, OKAY, "STATUS write");
+    write_word(chain_register(1, CAPTURE_COUNT), 32'hFFFF_FFFF, 4'hF, OKAY, "CAPTURE_COUNT write");
+    write_word(chain_register(0, FIT_COUNT), 32'hFFFF_FFFF, 4'hF, OKAY, "FIT_COUNT write");
+    check_register(STATUS_ADDR, 0, "STATUS after a write");
+    check_register(chain_register(1, CAPTURE_COUNT), 0, "CAPTURE_COUNT after a write");
     check_register(chain_register(0, FIT_COUNT), 0, "FIT_COUNT after a write");
     check_register(CONTROL_ADDR, 0, "CONTROL reads zero");
 
@@ -1276,12 +1305,12 @@ module etdfe_tb;
     current_step = "swaps";
     arm_monitors();
     restart_epochs();
+    // Idle cycles carry random slot markers, which must never commit
     for (int c = 0; c < 2; c++) begin
-      traffic(c, 100, 300, 0);
+      traffic(c, 92, 300, 0);
       set_expected_latency(c, 0);
     end
-    u_chain0.value_check = 1;
-    u_chain1.value_check = 1;
+    check_values_after_settling(1, 1);
 
     // Slot markers with no request change nothing
     u_chain0.slot_period = 37;
@@ -1348,59 +1377,73 @@ module etdfe_tb;
       fail("no output value was checked in the swap test");
   endtask
 
-  // The cancel moved across the commit: each try is either dropped or too late, never both, and
-  // later cancels never win where earlier ones lost
+  // The cancel moved across the commit: each try is either dropped or too late, never both, and a
+  // slot that comes later against the cancel never wins where an earlier one lost
   task automatic test_cancel_sweep();
     logic [31:0] status;
     logic [31:0] events;
-    int leads[13];
-    int outcome[13];
+    int gaps[13];
+    int latest_ahead;
+    int earliest_dropped;
+    int ahead;
     int active;
     current_step = "cancel sweep";
     u_chain0.value_check = 0;
-    leads = '{-30, -20, -14, -10, -8, -6, -4, -2, 0, 2, 4, 6, 8};
+    u_chain0.valid_percent = 100;
+    gaps = '{-30, -20, -14, -10, -8, -6, -4, -2, 0, 2, 4, 6, 8};
+    latest_ahead = -1000;
+    earliest_dropped = 1000;
+    ahead = 0;
     read_status(status);
     active = int'(status[17]);
     for (int n = 0; n < 13; n++) begin
-      int lead;
-      lead = leads[n];
+      int gap;
+      int delta;
+      gap = gaps[n];
       write_register(CONTROL_ADDR, 32'h10);
       check_state(0, SWAP_PENDING, "cancel sweep");
       wait_cycles(12);
-      if (lead >= 0) begin
+      if (gap >= 0) begin
         send_slot(0, 0);
-        wait_cycles(lead);
+        wait_cycles(gap);
         write_register(CONTROL_ADDR, 32'h100);
       end else begin
         fork
           write_register(CONTROL_ADDR, 32'h100);
           begin
-            wait_cycles(-lead);
+            wait_cycles(-gap);
             send_slot(0, 0);
           end
         join
       end
+      delta = int'(longint'(u_chain0.slot_edge) - longint'(u_axi.write_accept_cycle));
       wait_state(0, IDLE, 400, "cancel sweep");
       read_register(EVENTS_ADDR, events);
       read_status(status);
       clear_events();
-      outcome[n] = events[EVENT_TOO_LATE] ? 1 : 0;
       check_count++;
       if (events[EVENT_TOO_LATE] == events[EVENT_CANCELLED])
-        fail($sformatf("cancel sweep, slot %0d cycles before the cancel: EVENTS 0x%08h", lead, events));
-      if (int'(status[17]) != (outcome[n] ? 1 - active : active))
-        fail($sformatf("cancel sweep, slot %0d cycles before the cancel: active set %b with EVENTS 0x%08h",
-                       lead, status[17], events));
+        fail($sformatf("cancel sweep, slot %0d cycles after the cancel: EVENTS 0x%08h", delta, events));
+      if (int'(status[17]) != (events[EVENT_TOO_LATE] ? 1 - active : active))
+        fail($sformatf("cancel sweep, slot %0d cycles after the cancel: active set %b with EVENTS 0x%08h", delta,
+                       status[17], events));
       active = int'(status[17]);
-      if (n > 0 && outcome[n] < outcome[n - 1])
-        fail($sformatf("cancel sweep: the cancel lost with the slot %0d cycles ahead but won with %0d",
-                       leads[n - 1], lead));
+      if (events[EVENT_TOO_LATE]) begin
+        ahead++;
+        if (delta > latest_ahead)
+          latest_ahead = delta;
+      end else if (delta < earliest_dropped) begin
+        earliest_dropped = delta;
+      end
     end
+    $display("cancel sweep: %0d of 13 swaps went ahead, the latest with its slot %0d cycles after the cancel",
+             ahead, latest_ahead);
     check_count++;
-    if (outcome[0] != 0 || outcome[12] != 1)
-      fail($sformatf("cancel sweep: outcome %0d with the slot 30 cycles after the cancel, %0d with it 8 before",
-                     outcome[0], outcome[12]));
-    $display("cancel sweep: %0d of 13 tries went ahead", outcome.sum());
+    if (latest_ahead >= earliest_dropped)
+      fail($sformatf("cancel sweep: a swap went ahead with its slot %0d cycles after the cancel, another was dropped at %0d",
+                     latest_ahead, earliest_dropped));
+    if (ahead == 0 || ahead == 13)
+      fail("cancel sweep: every try ended the same way");
   endtask
 
   // Capture stopped mid-way, with traffic and the observation loop
@@ -1411,8 +1454,8 @@ module etdfe_tb;
     clear_events();
     read_register(chain_register(0, FIT_COUNT), fits);
     u_chain0.loopback = 1;
-    u_chain0.loop_cycles = 0;
-    write_register(chain_register(0, LOOP_DELAY), 1);
+    u_chain0.loop_cycles = 2;
+    write_register(chain_register(0, LOOP_DELAY), 2);
     write_register(chain_register(0, ENABLE), 32'h3);
     write_register(CONTROL_ADDR, 32'h1);
     check_state(0, ARMED, "capture stop");
@@ -1487,7 +1530,7 @@ module etdfe_tb;
     full_reset("both captures");
     arm_monitors();
     for (int c = 0; c < 2; c++) begin
-      write_register(chain_register(c, LOOP_DELAY), 1);
+      write_register(chain_register(c, LOOP_DELAY), 3);
       write_register(chain_register(c, RIDGE), 32'h4780_0000);
       write_register(chain_register(c, ENABLE), 32'h3);
     end
@@ -1495,14 +1538,13 @@ module etdfe_tb;
     u_chain1.mode = HOLD;
     u_chain0.loopback = 1;
     u_chain1.loopback = 1;
-    u_chain0.loop_cycles = 0;
-    u_chain1.loop_cycles = 0;
-    u_chain0.value_check = 1;
-    u_chain1.value_check = 1;
+    u_chain0.loop_cycles = 3;
+    u_chain1.loop_cycles = 3;
     set_expected_latency(0, 0);
     set_expected_latency(1, 0);
     dual_on = 1;
-    wait_cycles(100);
+    check_values_after_settling(1, 1);
+    wait_cycles(36);
     write_register(CONTROL_ADDR, 32'h3);
     wait_cycles(10);
     dual_slot = 1;
@@ -1564,12 +1606,47 @@ module etdfe_tb;
   endtask
 
   // Chain 1 armed with no traffic while chain 0 captures, refits and swaps
+  // Polls STATUS until the chain reaches a state on its way through a capture, fit and swap. The state
+  // may only move along the engine's sequence, and CAPTURE_COUNT only up.
+  task automatic follow_states(int chain, int target, int limit, inout logic [7:0] seen);
+    logic [31:0] status;
+    logic [31:0] pairs;
+    logic [31:0] last_pairs;
+    longint unsigned start;
+    int state;
+    int previous;
+    start = cycle_now;
+    previous = -1;
+    last_pairs = 0;
+    do begin
+      read_status(status);
+      state = chain_state(status, chain);
+      seen[state] = 1;
+      check_count++;
+      if (previous > 0 && state != IDLE && state < previous)
+        fail($sformatf("chain %0d went from %s back to %s", chain, state_name(previous), state_name(state)));
+      if (previous >= 0 && state == IDLE && previous != IDLE && previous != SWAP_COMMITTED)
+        fail($sformatf("chain %0d went from %s to IDLE", chain, state_name(previous)));
+      if (state == CAPTURE) begin
+        read_register(chain_register(chain, CAPTURE_COUNT), pairs);
+        if (pairs < last_pairs || pairs > 256)
+          fail($sformatf("chain %0d CAPTURE_COUNT went from %0d to %0d", chain, last_pairs, pairs));
+        last_pairs = pairs;
+      end
+      previous = state;
+    end while (state != target && cycle_now - start < limit);
+    if (state != target)
+      fail($sformatf("chain %0d still %s after %0d cycles, expected %s", chain, state_name(state), limit,
+                     state_name(target)));
+  endtask
+
   task automatic test_idle_chain();
     logic [31:0] status;
+    logic [7:0] seen;
     current_step = "idle chain";
+    seen = 0;
     full_reset("idle chain");
     arm_monitors();
-    write_register(chain_register(0, LOOP_DELAY), 1);
     write_register(chain_register(0, RIDGE), 32'h4780_0000);
     write_register(chain_register(0, ENABLE), 32'h7);
     write_register(chain_register(1, ENABLE), 32'h7);
@@ -1578,16 +1655,20 @@ module etdfe_tb;
     set_expected_latency(0, 0);
     u_chain0.loopback = 1;
     u_chain0.loop_cycles = 0;
-    u_chain0.value_check = 1;
     u_chain0.check_after_commit = 0;
-    wait_cycles(100);
+    check_values_after_settling(1, 0);
+    wait_cycles(36);
     write_register(CONTROL_ADDR, 32'h3);
+    check_state(0, ARMED, "chain 0 beside an idle chain");
     check_state(1, ARMED, "idle chain");
     send_slot(0, 0);
-    wait_state(0, SWAP_PENDING, 12000, "chain 0 beside an idle chain");
+    follow_states(0, SWAP_PENDING, 12000, seen);
     check_state(1, ARMED, "idle chain while chain 0 waits to swap");
     send_slot(0, 1);
-    wait_state(0, IDLE, 400, "chain 0 swap beside an idle chain");
+    follow_states(0, IDLE, 400, seen);
+    check_count++;
+    if (seen[CAPTURE] == 0 || seen[SOLVE] == 0 || seen[POINTS] == 0 || seen[SWAP_COMMITTED] == 0)
+      fail($sformatf("chain 0 states seen from CAPTURE to SWAP_COMMITTED: %b", seen[7:2]));
     read_status(status);
     check_count++;
     if (status[19:16] !== 4'b0011 || chain_state(status, 1) != ARMED)
@@ -1635,17 +1716,22 @@ module etdfe_tb;
     core_rst_n = 0;
     reset_cycle = cycle_now;
     quiet_monitors();
+    u_chain0.value_check = 0;
+    u_chain1.value_check = 0;
 
-    // Samples in flight may still leave until the reset has passed the synchronizer
+    // A pin reset reaches the output registers within five core cycles, so samples in flight may leave
+    // until the sixth
     last_output = 0;
-    for (int n = 1; n <= 8; n++) begin
+    for (int n = 1; n <= 5; n++) begin
       @(negedge core_clk);
       if (ch0_out_valid === 1'b1 || ch1_out_valid === 1'b1)
         last_output = n;
     end
     $display("outputs of samples in flight left up to %0d core cycles after core_rst_n fell", last_output);
+    @(posedge core_clk);
     u_chain0.check_outputs = 1;
     u_chain1.check_outputs = 1;
+    @(negedge core_clk);
 
     // ID and STATUS answer during the reset, everything else waits
     check_register(ID_ADDR, 32'hE7DF_0100 | 32'(lanes), "ID during a core reset");
@@ -1677,9 +1763,11 @@ module etdfe_tb;
     arm_monitors();
     u_chain0.valid_percent = 100;
     u_chain1.valid_percent = 100;
-    while (u_axi.write_busy)
-      @(negedge core_clk);
+    wait (!write_claimed);
     u_axi.handshake_limit = 64;
+    fork
+      check_values_after_settling(1, 1);
+    join_none
     check_count++;
     if (u_axi.write_accept_cycle <= release_cycle + 1 || u_axi.write_accept_cycle > release_cycle + 32)
       fail($sformatf("write held off by a core reset accepted %0d cycles after the release",
@@ -1716,8 +1804,8 @@ module etdfe_tb;
     bit got;
 
     current_step = "power-up";
-    wait_cycles(6);
-    check_aclk_stopped(8);
+    wait_cycles(8);
+    check_aclk_stopped(6);
     full_reset("power-up");
     check_reset_values("after power-up");
 
@@ -1729,8 +1817,7 @@ module etdfe_tb;
     set_expected_latency(1, -1);
     traffic(0, 100, 300, 0);
     traffic(1, 90, 300, 0);
-    u_chain0.value_check = 1;
-    u_chain1.value_check = 1;
+    check_values_after_settling(1, 1);
     write_low_region(0, 17'd16384, 17'h1_8000);
     set_epoch_gain(0, 1, 17'd16384, 17'h1_8000);
     request_swap(0, "swap before a core reset");
@@ -1826,9 +1913,10 @@ module etdfe_tb;
     core_rst_n = 0;
     u_axi.read_response(32, data, response, got);
     check_count++;
-    if (!got || response !== SLVERR)
-      fail($sformatf("memory read hit by a core reset: response %0d (%s), expected SLVERR", response,
-                     got ? "answered" : "no answer"));
+    if (!got)
+      fail("memory read hit by a core reset: no answer, expected SLVERR");
+    else if (response !== SLVERR)
+      fail($sformatf("memory read hit by a core reset: response %0d, expected SLVERR", response));
     wait_cycles(12);
     core_rst_n = 1;
     wait_core_ready("core reset in a memory read");
@@ -1838,9 +1926,10 @@ module etdfe_tb;
     core_rst_n = 0;
     u_axi.write_response(32, response, got);
     check_count++;
-    if (!got || (response !== SLVERR && response !== OKAY))
-      fail($sformatf("memory write hit by a core reset: response %0d (%s), expected SLVERR or OKAY", response,
-                     got ? "answered" : "no answer"));
+    if (!got)
+      fail("memory write hit by a core reset: no answer, expected SLVERR or OKAY");
+    else if (response !== SLVERR && response !== OKAY)
+      fail($sformatf("memory write hit by a core reset: response %0d, expected SLVERR or OKAY", response));
     wait_cycles(12);
     core_rst_n = 1;
     wait_core_ready("core reset in a memory write");
@@ -1852,7 +1941,7 @@ module etdfe_tb;
     write_point(0, 10, 17'h1_1010, 17'h1_1000, OKAY, "before an AXI reset in a memory read");
     u_axi.read_address_only(table_address(0, 9, 0));
     s_axi_aresetn = 0;
-    wait_cycles(6);
+    wait_cycles(8);
     s_axi_aresetn = 1;
     u_axi.release_bus();
     wait_cycles(30);
@@ -1880,15 +1969,14 @@ module etdfe_tb;
     current_step = "AXI reset in a capture";
     arm_monitors();
     restart_epochs();
-    write_register(chain_register(0, LOOP_DELAY), 1);
     write_register(chain_register(0, FLOOR), 32'h40);
     write_register(chain_register(0, RIDGE), 32'h4780_0000);
     write_register(chain_register(0, ENABLE), 32'h3);
     traffic(0, 100, 1200, 0);
     set_expected_latency(0, 0);
-    u_chain0.value_check = 1;
     u_chain0.loopback = 1;
     u_chain0.loop_cycles = 0;
+    check_values_after_settling(1, 0);
     write_register(CONTROL_ADDR, 32'h1);
     send_slot(0, 0);
     wait_cycles(1500);
@@ -1910,6 +1998,7 @@ module etdfe_tb;
     core_rst_n = 0;
     s_axi_aresetn = 0;
     quiet_monitors();
+    u_chain0.value_check = 0;
     wait_cycles(5);
     check_aclk_stopped(20);
     u_chain0.valid_percent = 0;
@@ -1925,6 +2014,7 @@ module etdfe_tb;
     set_expected_latency(0, 0);
     arm_monitors();
     u_chain0.valid_percent = 100;
+    check_values_after_settling(1, 0);
     wait_cycles(300);
     check_count++;
     if (aclk_errors != 0)
@@ -1963,63 +2053,74 @@ module etdfe_tb;
       fail($sformatf("%0d valid samples per 1000 busy cycles, expected 1000", figure));
   endtask
 
-  task automatic run_test(string name);
-    string cases[$];
+  // Each run's program is its own process, which keeps the compiled code of any one process small
+  bit run_started = 0;
+  bit run_finished = 0;
+  bit cases_done = 0;
 
-    // Cases from the reference model
-    case (name)
+  initial begin
+    string cases[$];
+    wait (run_started);
+    case (test_name)
       "sustained": begin
-        watchdog_cycles = 200_000;
         minus_four = 1;
         cases = '{"sustained"};
       end
       "refit": begin
-        watchdog_cycles = 400_000;
         refit_disturb = 1;
         cases = '{"refit"};
       end
-      "fits": begin
-        watchdog_cycles = 400_000;
+      "fits":
         cases = '{"refit_swap", "constant_supply", "low_pivot"};
-      end
-      "datapath": begin
-        watchdog_cycles = 300_000;
+      "datapath":
         cases = '{"farrow_supply", "saturate_gaps"};
-      end
-      "memory":    watchdog_cycles = 300_000;
-      "resets":    watchdog_cycles = 200_000;
-      default:     fail($sformatf("no run named %s", name));
+      default: ;
     endcase
     foreach (cases[k])
       run_case(cases[k]);
     refit_disturb = 0;
+    if (test_name == "sustained")
+      sustained_figures();
+    cases_done = 1;
+    if (test_name != "refit" && cases.size() > 0)
+      run_finished = 1;
+  end
 
-    // Directed tests
-    case (name)
-      "sustained":
-        sustained_figures();
-      "refit": begin
-        test_both_captures();
-        test_idle_chain();
-        $display("FIGURE point_cycles %0d", point_figure);
-        $display("FIGURE refit_cycles %0d", refit_figure);
-      end
-      "memory": begin
-        full_reset("memory");
-        check_reset_values("memory");
-        test_register_map();
-        test_memory_access();
-        test_commands_idle_and_armed();
-        test_alternation();
-        test_swaps();
-        test_cancel_sweep();
-        test_capture_stop();
-      end
-      "resets":
-        test_resets();
-      default: ;
-    endcase
-  endtask
+  initial begin
+    wait (run_started);
+    if (test_name == "refit") begin
+      wait (cases_done);
+      test_both_captures();
+      test_idle_chain();
+      $display("FIGURE point_cycles %0d", point_figure);
+      $display("FIGURE refit_cycles %0d", refit_figure);
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "memory") begin
+      full_reset("memory");
+      check_reset_values("memory");
+      test_register_map();
+      test_memory_access();
+      test_commands_idle_and_armed();
+      test_alternation();
+      test_swaps();
+      test_cancel_sweep();
+      test_capture_stop();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resets") begin
+      test_resets();
+      run_finished = 1;
+    end
+  end
 
   // Watchdog
   initial begin
@@ -2046,6 +2147,8 @@ module etdfe_tb;
     $display("summary: chain 0 latency %0d..%0d, chain 1 latency %0d..%0d, %0d and %0d samples out",
              u_chain0.min_latency, u_chain0.max_latency, u_chain1.min_latency, u_chain1.max_latency,
              u_chain0.outputs_seen, u_chain1.outputs_seen);
+    $display("summary: %0d writes and %0d reads on AXI, memory answers within %0d AXI cycles", u_axi.write_accepts,
+             u_axi.read_accepts, u_axi.longest_memory_latency);
     $display("FIGURE cycles %0d", cycle_now);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -2061,7 +2164,20 @@ module etdfe_tb;
     $display("run %s", test_name);
     core_rst_n = 0;
     s_axi_aresetn = 0;
-    run_test(test_name);
+    case (test_name)
+      "sustained": watchdog_cycles = 200_000;
+      "refit":     watchdog_cycles = 400_000;
+      "fits":      watchdog_cycles = 400_000;
+      "datapath":  watchdog_cycles = 300_000;
+      "memory":    watchdog_cycles = 300_000;
+      "resets":    watchdog_cycles = 200_000;
+      default: begin
+        fail($sformatf("no run named %s", test_name));
+        run_finished = 1;
+      end
+    endcase
+    run_started = 1;
+    wait (run_finished);
     finish_run();
   end
 

@@ -37,17 +37,16 @@ module etdfe_tb_axi
 
   // Last transfer, for the tests
   int write_latency = 0;
+  int longest_memory_latency = 0;
   int read_latency = 0;
   longint unsigned write_accept_cycle = 0;
   longint unsigned read_accept_cycle = 0;
-  bit timed_out = 0;
   int unsigned timeouts = 0;
 
   bit write_busy = 0;
   bit read_busy = 0;
 
   // Monitor state
-  int unsigned axi_cycle = 0;
   int writes_open = 0;
   int reads_open = 0;
   bit monitor_on = 0;
@@ -86,7 +85,6 @@ module etdfe_tb_axi
       previous_bvalid = 0;
       previous_rvalid = 0;
     end else if (s_axi_aclk === 1'b0 && monitor_on) begin
-      axi_cycle++;
       if (s_axi_awready !== s_axi_wready)
         fail($sformatf("s_axi_awready %b and s_axi_wready %b differ", s_axi_awready, s_axi_wready));
       if (s_axi_awready === 1'b1 && previous_awready === 1'b1)
@@ -140,6 +138,23 @@ module etdfe_tb_axi
     end
   end
 
+  // Registers answer in the AXI cycle after the handshake, memories within 8
+  function automatic void check_latency(logic [15:0] address, int latency, string kind);
+    bit is_register;
+    bit is_memory;
+    is_register = address < 16'h0010 || (address >= 16'h0100 && address < 16'h0180);
+    is_memory = (address[14:13] == 2'b10) || (address[14:11] == 4'b1100);
+    check_count++;
+    if (is_register && latency != 1)
+      fail($sformatf("register %s of 0x%04h answered %0d AXI cycles after the handshake, expected 1", kind, address,
+                     latency));
+    if (is_memory && latency > 8)
+      fail($sformatf("memory %s of 0x%04h answered %0d AXI cycles after the handshake, limit 8", kind, address,
+                     latency));
+    if (is_memory && latency > longest_memory_latency)
+      longest_memory_latency = latency;
+  endfunction
+
   // Core falling edge after a rising s_axi_aclk
   task automatic drive_point();
     int waited;
@@ -167,7 +182,6 @@ module etdfe_tb_axi
 
     write_busy = 1;
     response = 2'b01;
-    timed_out = 0;
 
     drive_point();
     s_axi_awaddr = address;
@@ -191,7 +205,6 @@ module etdfe_tb_axi
     s_axi_wvalid = 0;
 
     if (!accepted) begin
-      timed_out = 1;
       timeouts++;
       fail($sformatf("write to 0x%04h not accepted within %0d AXI cycles", address, handshake_limit));
       write_busy = 0;
@@ -209,9 +222,10 @@ module etdfe_tb_axi
       end
     end
     if (response === 2'b01) begin
-      timed_out = 1;
       timeouts++;
       fail($sformatf("no write response from 0x%04h within %0d AXI cycles", address, response_limit));
+    end else begin
+      check_latency(address, write_latency, "write");
     end
     write_busy = 0;
   endtask
@@ -223,7 +237,6 @@ module etdfe_tb_axi
     read_busy = 1;
     response = 2'b01;
     data = 32'hxxxx_xxxx;
-    timed_out = 0;
 
     drive_point();
     s_axi_araddr = address;
@@ -243,7 +256,6 @@ module etdfe_tb_axi
     s_axi_arvalid = 0;
 
     if (!accepted) begin
-      timed_out = 1;
       timeouts++;
       fail($sformatf("read of 0x%04h not accepted within %0d AXI cycles", address, handshake_limit));
       read_busy = 0;
@@ -262,9 +274,10 @@ module etdfe_tb_axi
       end
     end
     if (response === 2'b01) begin
-      timed_out = 1;
       timeouts++;
       fail($sformatf("no read response from 0x%04h within %0d AXI cycles", address, response_limit));
+    end else begin
+      check_latency(address, read_latency, "read");
     end
     read_busy = 0;
   endtask

@@ -36,14 +36,13 @@ module etdfe_tb_chain
   int amplitude = 2047;
   int slot_period = 0;
   bit slot_request = 0;
-  bit junk_when_idle = 1;
   bit loopback = 0;
   int loop_cycles = 0;
 
   // Expected gain of each table epoch; the epoch steps at the committing sample
   int epoch = 0;
   bit swap_armed = 0;
-  longint unsigned commit_edge = 0;
+  longint unsigned slot_edge = 0;
   logic [16:0] epoch_gain_i[16];
   logic [16:0] epoch_gain_q[16];
   bit value_check = 0;
@@ -58,11 +57,8 @@ module etdfe_tb_chain
   sample_t env_queue[$];
   int max_latency = 0;
   int min_latency = 1000;
-  int unsigned inputs_taken = 0;
   int unsigned outputs_seen = 0;
-  int unsigned envelopes_seen = 0;
   int unsigned values_checked = 0;
-  int unsigned value_errors = 0;
   int unsigned latency_errors = 0;
   longint unsigned first_output_cycle = 0;
   longint unsigned last_output_cycle = 0;
@@ -113,19 +109,6 @@ module etdfe_tb_chain
     env_queue.delete();
   endtask
 
-  task automatic reset_counts();
-    max_latency = 0;
-    min_latency = 1000;
-    inputs_taken = 0;
-    outputs_seen = 0;
-    envelopes_seen = 0;
-    window_outputs = 0;
-    first_output_cycle = 0;
-    last_output_cycle = 0;
-    busy_cycles = 0;
-    busy_outputs = 0;
-  endtask
-
   // Valid outputs per 1000 cycles over the bursts; a gap of over 64 cycles ends a burst
   function automatic int busy_figure();
     longint unsigned cycles;
@@ -153,10 +136,10 @@ module etdfe_tb_chain
         if (slot_request) begin
           slot = 1;
           slot_request = 0;
+          slot_edge = cycle_now + 1;
           if (swap_armed) begin
             swap_armed = 0;
             epoch++;
-            commit_edge = cycle_now + 1;
             if (!check_after_commit)
               value_check = 0;
           end
@@ -164,17 +147,11 @@ module etdfe_tb_chain
           slot = (valid_inputs_driven % slot_period) == 0;
         end
       end
+      // Idle cycles carry random I, Q and slot markers, which the chain must ignore
       in_valid = valid;
-      in_slot = slot;
-      if (valid || junk_when_idle) begin
-        in_i = random_sample();
-        in_q = random_sample();
-      end else begin
-        in_i = 0;
-        in_q = 0;
-      end
-      if (!valid && junk_when_idle)
-        in_slot = 1'($urandom_range(1));
+      in_slot = valid ? slot : 1'($urandom_range(1));
+      in_i = random_sample();
+      in_q = random_sample();
     end
 
     for (int k = 15; k > 0; k--)
@@ -198,7 +175,6 @@ module etdfe_tb_chain
       sample.check = value_check;
       out_queue.push_back(sample);
       env_queue.push_back(sample);
-      inputs_taken++;
     end
   end
 
@@ -206,7 +182,6 @@ module etdfe_tb_chain
   always @(negedge core_clk) begin
     if (check_outputs) begin
       if (out_valid !== 1'b1 && (out_i !== 12'd0 || out_q !== 12'd0)) begin
-        value_errors++;
         fail($sformatf("chain %0d out_i/out_q %0d/%0d while out_valid is %b", CHAIN, $signed(out_i),
                        $signed(out_q), out_valid));
       end
@@ -237,8 +212,7 @@ module etdfe_tb_chain
             values_checked++;
             check_count++;
             if ({out_i, out_q} !== expected) begin
-              value_errors++;
-              fail($sformatf("chain %0d sample from edge %0d (in %0d, %0d, table epoch %0d): out %0d, %0d, expected %0d, %0d",
+                    fail($sformatf("chain %0d sample from edge %0d (in %0d, %0d, table epoch %0d): out %0d, %0d, expected %0d, %0d",
                              CHAIN, sample.edge_number, $signed(sample.i), $signed(sample.q), sample.epoch,
                              $signed(out_i), $signed(out_q), $signed(expected[23:12]), $signed(expected[11:0])));
             end
@@ -253,7 +227,6 @@ module etdfe_tb_chain
         end else begin
           sample_t sample;
           sample = env_queue.pop_front();
-          envelopes_seen++;
           note_latency(int'(cycle_now - sample.edge_number), expected_env_latency, "env");
         end
       end

@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// Register map, response codes and shared bench state for the etdfe_top testbench
+// Register map, response codes and common bench state for the etdfe_top testbench
 
 package etdfe_tb_pkg;
 
@@ -61,7 +61,7 @@ package etdfe_tb_pkg;
   localparam int HOLD = 0;
   localparam int TRAFFIC = 1;
 
-  // Shared by every bench module, so one summary covers them all
+  // Every bench module counts here, so one summary covers them all
   longint unsigned cycle_now = 0;
   int unsigned error_count = 0;
   int unsigned check_count = 0;

@@ -87,31 +87,48 @@ module four_state_tb;
   integer error_count = 0;
   string phase = "power-up";
 
-  task automatic report(input string name, input logic [23:0] value, input integer width);
-    if (^(value & ((24'd1 << width) - 1)) === 1'bx) begin
+  bit seen_unknown[13];
+  integer unknown_cycles[13];
+  string unknown_name[13];
+
+  initial
+    for (integer k = 0; k < 13; k = k + 1) begin
+      seen_unknown[k] = 0;
+      unknown_cycles[k] = 0;
+    end
+
+  // Each signal is named once, at its first unknown value, and counted after that
+  task automatic report(input integer index, input string name, input logic [23:0] value, input integer width);
+    if (^value === 1'bx) begin
       unknown_count = unknown_count + 1;
-      if (unknown_count <= 40)
-        $display("UNKNOWN %s = %b at %0t ns (%s)", name, (width == 1) ? value[0] : (width == 2) ? value[1:0] : value,
-                 $time, phase);
+      unknown_cycles[index] = unknown_cycles[index] + 1;
+      unknown_name[index] = name;
+      if (!seen_unknown[index] && width == 1)
+        $display("UNKNOWN %s = %b at %0t ns (%s)", name, value[0], $time, phase);
+      else if (!seen_unknown[index] && width == 2)
+        $display("UNKNOWN %s = %b at %0t ns (%s)", name, value[1:0], $time, phase);
+      else if (!seen_unknown[index])
+        $display("UNKNOWN %s = %b at %0t ns (%s)", name, value, $time, phase);
+      seen_unknown[index] = 1;
     end
   endtask
 
   always @(negedge core_clk) begin
     if (checking) begin
       check_count = check_count + 1;
-      report("ch0_out_valid", {23'd0, ch0_out_valid}, 1);
-      report("ch0_env_valid", {23'd0, ch0_env_valid}, 1);
-      report("ch1_out_valid", {23'd0, ch1_out_valid}, 1);
-      report("ch1_env_valid", {23'd0, ch1_env_valid}, 1);
-      report("s_axi_awready", {23'd0, s_axi_awready}, 1);
-      report("s_axi_wready", {23'd0, s_axi_wready}, 1);
-      report("s_axi_bvalid", {23'd0, s_axi_bvalid}, 1);
-      report("s_axi_arready", {23'd0, s_axi_arready}, 1);
-      report("s_axi_rvalid", {23'd0, s_axi_rvalid}, 1);
-      report("s_axi_bresp", {22'd0, s_axi_bresp}, 2);
-      report("s_axi_rresp", {22'd0, s_axi_rresp}, 2);
-      report("s_axi_aclk", {23'd0, s_axi_aclk}, 1);
-      report("scan_out", scan_out, 24);
+      report(0, "ch0_out_valid", {23'd0, ch0_out_valid}, 1);
+      report(1, "ch0_env_valid", {23'd0, ch0_env_valid}, 1);
+      report(2, "ch1_out_valid", {23'd0, ch1_out_valid}, 1);
+      report(3, "ch1_env_valid", {23'd0, ch1_env_valid}, 1);
+      report(4, "s_axi_awready", {23'd0, s_axi_awready}, 1);
+      report(5, "s_axi_wready", {23'd0, s_axi_wready}, 1);
+      report(6, "s_axi_bvalid", {23'd0, s_axi_bvalid}, 1);
+      report(7, "s_axi_arready", {23'd0, s_axi_arready}, 1);
+      report(8, "s_axi_rvalid", {23'd0, s_axi_rvalid}, 1);
+      report(9, "s_axi_bresp", {22'd0, s_axi_bresp}, 2);
+      report(10, "s_axi_rresp", {22'd0, s_axi_rresp}, 2);
+      report(11, "s_axi_aclk", {23'd0, s_axi_aclk}, 1);
+      report(12, "scan_out", scan_out, 24);
     end
   end
 
@@ -124,17 +141,23 @@ module four_state_tb;
     integer waited;
     answered = 0;
     data = 32'hx;
-    do @(negedge core_clk); while (s_axi_aclk !== 1'b1);
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end while (s_axi_aclk !== 1'b1 && waited < 100);
     s_axi_araddr = address;
     s_axi_arvalid = 1;
-    waited = 0;
     while (waited < 100) begin
       @(negedge core_clk);
       waited = waited + 1;
       if (s_axi_aclk === 1'b0 && s_axi_arready === 1'b1)
         break;
     end
-    do @(negedge core_clk); while (s_axi_aclk !== 1'b1);
+    do begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end while (s_axi_aclk !== 1'b1 && waited < 100);
     s_axi_arvalid = 0;
     while (waited < 100) begin
       @(negedge core_clk);
@@ -161,10 +184,13 @@ module four_state_tb;
           default: expected = 32'd0;
         endcase
         read_register(16'h0100 + 16'h40 * c[15:0] + 16'(4 * k), data, answered);
-        if (!answered || data !== expected) begin
+        if (!answered) begin
           error_count = error_count + 1;
-          $display("SETTING 0x%04h reads %h, expected %h (%s%s)", 16'h0100 + 16'h40 * c[15:0] + 16'(4 * k), data,
-                   expected, what, answered ? "" : ", no answer");
+          $display("SETTING 0x%04h not answered (%s)", 16'h0100 + 16'h40 * c[15:0] + 16'(4 * k), what);
+        end else if (data !== expected) begin
+          error_count = error_count + 1;
+          $display("SETTING 0x%04h reads %h, expected %h (%s)", 16'h0100 + 16'h40 * c[15:0] + 16'(4 * k), data,
+                   expected, what);
         end
       end
   endtask
@@ -186,6 +212,13 @@ module four_state_tb;
   endtask
 
   string scenario = "together";
+
+  // A stopped s_axi_aclk must end the run, not hang it
+  initial begin
+    #100000;
+    $display("FOUR-STATE FAIL %s: no end after 100 us (phase %s)", scenario, phase);
+    $finish;
+  end
 
   initial begin
     if (!$value$plusargs("scenario=%s", scenario))
@@ -246,9 +279,13 @@ module four_state_tb;
 
     if (unknown_count == 0 && error_count == 0 && check_count > 0)
       $display("FOUR-STATE PASS %s: %0d cycles checked", scenario, check_count);
-    else
-      $display("FOUR-STATE FAIL %s: %0d unknown control outputs, %0d setting errors", scenario, unknown_count,
-               error_count);
+    else begin
+      for (integer k = 0; k < 13; k = k + 1)
+        if (seen_unknown[k])
+          $display("UNKNOWN %s in %0d of %0d cycles checked", unknown_name[k], unknown_cycles[k], check_count);
+      $display("FOUR-STATE FAIL %s: %0d unknown control output values, %0d setting errors", scenario,
+               unknown_count, error_count);
+    end
     $finish;
   end
 

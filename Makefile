@@ -1,0 +1,37 @@
+# FUYUE-ETDFE build and check targets
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+JOBS ?= 8
+
+.PHONY: all test ci model-test cases bench mutants four-state early floorplan-check signoff clean
+
+all: test
+
+# Tests that need only the sources
+test: model-test bench four-state
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+bench:
+	$(SIGNOFF) run signoff/etdfe_top.toml --only lock,design,bench --out build/signoff/bench-top
+
+mutants:
+	$(SIGNOFF) run signoff/etdfe_top.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mutants-top
+	$(SIGNOFF) run signoff/etdfe_chain.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/mutants-chain
+
+four-state:
+	bash scripts/four_state_reset.sh
+
+-include flow/flow.mk
+
+# CI: every check that fits in a landing
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/*
