@@ -4,7 +4,9 @@
 // that feeds the products by E and by S. Each of the three sum rings takes one
 // stream of terms in a fixed order and shifts once per term, so it is home
 // again when the pair is done. Every unit is used within 16 cycles of its pair,
-// so pairs 16 or more cycles apart never meet.
+// so pairs 16 or more cycles apart never meet. M_00 is also kept in a register
+// of its own, settled long before its ring is home, because a solve needs it
+// first.
 
 module ls_accumulator (
   input  logic            clk,
@@ -16,6 +18,7 @@ module ls_accumulator (
   input  logic [2:0]      forget_shift,
   input  logic            scale,
   output logic            busy,
+  output logic            solve_busy,
   output logic [21*40-1:0] moments,
   output logic [16*40-1:0] rhs
 );
@@ -29,6 +32,9 @@ module ls_accumulator (
   localparam int V_Q_READY = 18;
   localparam int V_Q_TURN  = 22;
   localparam int LAST_TERM = 31;
+
+  // A solve may start this many cycles before the last term lands
+  localparam int SOLVE_LEAD = 9;
 
   // Pair position
   logic [LAST_TERM:0]   token;
@@ -420,9 +426,12 @@ module ls_accumulator (
     end
   end
 
-  // Busy drops in the cycle of the last term: a solve or scale started from
-  // that cycle reads the sums only after the term has landed.
+  // Busy drops in the cycle of the last term: a scale started from that cycle
+  // reads the sums only after the term has landed. The solver converts M_00 in
+  // its first step, ring x's sums from step 7, ring z's from step 8 and ring
+  // y's from step 9 (ls_schedule.py), so it may start SOLVE_LEAD cycles earlier.
   assign busy = rotating | (|token_q[LAST_TERM-1:1]) | scale;
+  assign solve_busy = rotating | (|token_q[LAST_TERM-1-SOLVE_LEAD:1]) | scale;
 
   // Sum rings
   logic [15*40-1:0] x_sums;
@@ -466,9 +475,28 @@ module ls_accumulator (
     .sums        (z_sums)
   );
 
+  // M_00 reaches the tail of ring x with the first shift of a pair or of a
+  // scaling, and is copied from there in the next cycle
+  logic [39:0] m00_q;
+  logic        m00_clk;
+
+  clock_gate u_m00_gate (
+    .clk        (clk),
+    .enable     (token[15] | (rotating & (rotate_count == 4'd1)) | rst),
+    .test_enable(scan_en),
+    .gated_clk  (m00_clk)
+  );
+
+  always_ff @(posedge m00_clk)
+    m00_q <= rst ? 40'd0 : x_sums[40*14 +: 40];
+
   // Ring words in arrival order: t0 rI0 t1 rI1 t2 rI2 t3 rI3 t4 rQ0 t5 rQ1 t6 rQ2 rQ3
   for (genvar p = 0; p < 7; p++) begin : g_moment
-    assign moments[40*(3*p) +: 40]     = x_sums[40*(2*p) +: 40];
+    if (p == 0) begin : g_m00
+      assign moments[40*(3*p) +: 40] = m00_q;
+    end else begin : g_ring
+      assign moments[40*(3*p) +: 40] = x_sums[40*(2*p) +: 40];
+    end
     assign moments[40*(3*p + 1) +: 40] = y_sums[40*(2*p) +: 40];
     assign moments[40*(3*p + 2) +: 40] = z_sums[40*p +: 40];
   end

@@ -2,8 +2,9 @@
 // QUEUED, SOLVE, POINTS, SWAP_PENDING and SWAP_COMMITTED. The solver and the
 // point unit serve chains in the order their captures completed (chain 0 on a
 // tie), and the solver holds a chain's coefficients until the point unit has
-// read them. Commands arrive from the AXI clock as two-cycle levels and are
-// taken on their rising edge.
+// read them. The point unit may take a chain as soon as every coefficient but
+// C_0 is final, which the solver flags ahead of done. Commands arrive from the
+// AXI clock as two-cycle levels and are taken on their rising edge.
 
 module ls_control (
   input  logic        clk,
@@ -32,17 +33,20 @@ module ls_control (
   output logic [1:0]  pair_valid,
   output logic [1:0]  scale,
   input  logic [1:0]  accumulator_busy,
+  input  logic [1:0]  solve_busy,
   input  logic [1:0]  access_busy,
 
   // Solver
   output logic        solver_start,
   output logic        solver_chain,
+  input  logic        solver_partial,
   input  logic        solver_done,
   input  logic        solver_low_pivot,
 
   // Point unit
   output logic        points_request,
   output logic        points_chain,
+  output logic        points_final,
   input  logic        points_accept,
   input  logic        points_coef_busy,
   input  logic        write_valid,
@@ -174,7 +178,7 @@ module ls_control (
     assign swap_enable[c] = enable_q[c][2];
     assign pair_valid[c] = cap_valid[c]
                            & (((state_q[c] == ARMED) & (phase_q[c] == ARM_LISTEN)) | (state_q[c] == CAPTURE));
-    assign eligible[c] = (state_q[c] == QUEUED) & ~accumulator_busy[c];
+    assign eligible[c] = (state_q[c] == QUEUED) & ~solve_busy[c];
     assign last_pair[c] = pair_valid[c] & cap_done[c] & (state_q[c] == CAPTURE) & capture_enable[c];
     assign fit_written[c] = write_valid & write_last & (write_chain == c[0]);
   end
@@ -257,6 +261,8 @@ module ls_control (
         end
 
         SOLVE: begin
+          if (solver_partial & (solver_chain == c[0]))
+            waiting_d[c] = 1'b1;
           if (solver_done & (solver_chain == c[0])) begin
             if (solver_low_pivot) begin
               state_d[c] = IDLE;
@@ -462,6 +468,7 @@ module ls_control (
   assign solver_chain = solver_chain_q;
   assign points_request = |waiting_q;
   assign points_chain = waiting_q[1];
+  assign points_final = solver_done | ~solver_busy_q;
 
   // Cycles of the running pass, from its first write
   logic point_clk;

@@ -116,13 +116,16 @@ module ls_engine #(
   logic [1:0]   pair_valid;
   logic [1:0]   scale;
   logic [1:0]   accumulator_busy;
+  logic [1:0]   solve_busy;
   logic [1:0]   access_busy;
   logic         solver_start;
   logic         solver_chain;
+  logic         solver_partial;
   logic         solver_done;
   logic         solver_low_pivot;
   logic         points_request;
   logic         points_chain;
+  logic         points_final;
   logic         points_accept;
   logic         points_coef_busy;
   logic         write_valid;
@@ -161,13 +164,16 @@ module ls_engine #(
     .pair_valid         (pair_valid),
     .scale              (scale),
     .accumulator_busy   (accumulator_busy),
+    .solve_busy         (solve_busy),
     .access_busy        (access_busy),
     .solver_start       (solver_start),
     .solver_chain       (solver_chain),
+    .solver_partial     (solver_partial),
     .solver_done        (solver_done),
     .solver_low_pivot   (solver_low_pivot),
     .points_request     (points_request),
     .points_chain       (points_chain),
+    .points_final       (points_final),
     .points_accept      (points_accept),
     .points_coef_busy   (points_coef_busy),
     .write_valid        (write_valid),
@@ -222,6 +228,7 @@ module ls_engine #(
     .forget_shift(cfg_forget_ch0),
     .scale       (scale[0]),
     .busy        (accumulator_busy[0]),
+    .solve_busy  (solve_busy[0]),
     .moments     (moments[0]),
     .rhs         (rhs[0])
   );
@@ -236,6 +243,7 @@ module ls_engine #(
     .forget_shift(cfg_forget_ch1),
     .scale       (scale[1]),
     .busy        (accumulator_busy[1]),
+    .solve_busy  (solve_busy[1]),
     .moments     (moments[1]),
     .rhs         (rhs[1])
   );
@@ -253,6 +261,7 @@ module ls_engine #(
     .ridge    (solver_chain ? cfg_ridge_ch1 : cfg_ridge_ch0),
     .pivot_min(solver_chain ? cfg_pivot_min_ch1 : cfg_pivot_min_ch0),
     .busy     (),
+    .partial  (solver_partial),
     .done     (solver_done),
     .low_pivot(solver_low_pivot),
     .coef     (coef)
@@ -266,6 +275,7 @@ module ls_engine #(
     .coef         (coef),
     .request      (points_request),
     .request_chain(points_chain),
+    .coef_final   (points_final),
     .accept       (points_accept),
     .coef_busy    (points_coef_busy),
     .write_valid  (write_valid),

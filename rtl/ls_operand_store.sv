@@ -3,7 +3,8 @@
 // Three read ports (x, z and y) each load a pair of words from an address
 // given a cycle earlier, and writes come on shared buses from the lanes, the
 // converter and the reciprocal unit. Matrix pair p of row i holds columns 2p
-// and 2p+1, so the even word always goes to lane 0 and the odd to lane 1.
+// and 2p+1, so the even word always goes to lane 0 and the odd to lane 1. The
+// factors of the last columns have several banks, picked by the step.
 
 module ls_operand_store (
   input  logic        clk,
@@ -23,6 +24,7 @@ module ls_operand_store (
   // Read port z: a right-hand side pair, or a diagonal word or factor broadcast
   input  logic [1:0]  z_space,
   input  logic [2:0]  z_row,
+  input  logic [2:0]  z_step,
   output logic [31:0] z_even,
   output logic [31:0] z_odd,
 
@@ -64,9 +66,21 @@ module ls_operand_store (
   localparam int Z_DIAGONAL = 1;
   localparam int Z_FACTOR   = 2;
 
+  // Factor banks of each column, the same as BANKS in ls_schedule.py. Step k
+  // keeps its factor of column i in bank k mod banks_of(i).
+  localparam int MAX_BANKS = 5;
+
+  function automatic int banks_of(int column);
+    case (column)
+      5, 6:    return 2;
+      7:       return 5;
+      default: return 1;
+    endcase
+  endfunction
+
   logic [31:0] matrix [8][8];
   logic [31:0] rhs [8][2];
-  logic [31:0] factor [8];
+  logic [31:0] factor [8][MAX_BANKS];
 
   // Write hits
   logic [7:0] matrix_hit [8];
@@ -74,7 +88,7 @@ module ls_operand_store (
   logic [1:0] rhs_hit [8];
   logic [1:0] rhs_convert_hit [8];
   logic [1:0] rhs_product_hit [8];
-  logic [7:1] factor_hit;
+  logic [MAX_BANKS-1:0] factor_hit [8];
 
   for (genvar i = 0; i < 8; i++) begin : g_hit_row
     for (genvar j = 0; j < 8; j++) begin : g_hit_column
@@ -97,9 +111,13 @@ module ls_operand_store (
       assign rhs_hit[i][h] = rhs_convert_hit[i][h] || rhs_product_hit[i][h]
                              || (sum_write && !sum_matrix && sum_row == 3'(i) && sum_enable[h]);
     end
-    if (i > 0) begin : g_factor_hit
-      assign factor_hit[i] = product_write && product_factor && product_pair == 2'(i >> 1)
-                             && product_enable[i & 1];
+    for (genvar b = 0; b < MAX_BANKS; b++) begin : g_factor_hit
+      if (i > 0 && b < banks_of(i)) begin : g_bank
+        assign factor_hit[i][b] = product_write && product_factor && product_pair == 2'(i >> 1)
+                                  && product_enable[i & 1] && 32'(product_row) % banks_of(i) == b;
+      end else begin : g_no_bank
+        assign factor_hit[i][b] = 1'b0;
+      end
     end
   end
 
@@ -197,23 +215,25 @@ module ls_operand_store (
       assign rhs[i][h] = word;
     end
 
-    if (i > 0) begin : g_factor
-      logic        gated_clk;
-      logic [31:0] word;
+    for (genvar b = 0; b < MAX_BANKS; b++) begin : g_factor
+      if (i > 0 && b < banks_of(i)) begin : g_word
+        logic        gated_clk;
+        logic [31:0] word;
 
-      clock_gate u_gate (
-        .clk        (clk),
-        .enable     (factor_hit[i] || rst),
-        .test_enable(scan_en),
-        .gated_clk  (gated_clk)
-      );
+        clock_gate u_gate (
+          .clk        (clk),
+          .enable     (factor_hit[i][b] || rst),
+          .test_enable(scan_en),
+          .gated_clk  (gated_clk)
+        );
 
-      always_ff @(posedge gated_clk)
-        word <= (i % 2 == 0) ? factor_even_bus : factor_odd_bus;
+        always_ff @(posedge gated_clk)
+          word <= (i % 2 == 0) ? factor_even_bus : factor_odd_bus;
 
-      assign factor[i] = word;
-    end else begin : g_no_factor
-      assign factor[i] = 32'd0;
+        assign factor[i][b] = word;
+      end else begin : g_empty
+        assign factor[i][b] = 32'd0;
+      end
     end
   end
 
@@ -276,16 +296,18 @@ module ls_operand_store (
   end
 
   // Read port z
-  logic [7:0]  z_diagonal_pick;
-  logic [7:0]  z_factor_pick;
-  logic [7:0]  z_rhs_pick;
-  logic [31:0] z_word;
-  logic [31:0] z_rhs_odd;
+  logic [7:0]           z_diagonal_pick;
+  logic [MAX_BANKS-1:0] z_factor_pick [8];
+  logic [7:0]           z_rhs_pick;
+  logic [31:0]          z_word;
+  logic [31:0]          z_rhs_odd;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       z_diagonal_pick[i] <= z_space == 2'(Z_DIAGONAL) && z_row == 3'(i);
-      z_factor_pick[i]   <= z_space == 2'(Z_FACTOR) && z_row == 3'(i) && i > 0;
+      for (int b = 0; b < MAX_BANKS; b++)
+        z_factor_pick[i][b] <= z_space == 2'(Z_FACTOR) && z_row == 3'(i) && i > 0 && b < banks_of(i)
+                               && 32'(z_step) % banks_of(i) == b;
       z_rhs_pick[i]      <= z_space == 2'(Z_RHS) && z_row == 3'(i);
     end
   end
@@ -294,8 +316,9 @@ module ls_operand_store (
     z_word    = '0;
     z_rhs_odd = '0;
     for (int i = 0; i < 8; i++) begin
-      z_word    = z_word | ({32{z_diagonal_pick[i]}} & matrix[i][i]) | ({32{z_factor_pick[i]}} & factor[i])
-                  | ({32{z_rhs_pick[i]}} & rhs[i][0]);
+      z_word    = z_word | ({32{z_diagonal_pick[i]}} & matrix[i][i]) | ({32{z_rhs_pick[i]}} & rhs[i][0]);
+      for (int b = 0; b < MAX_BANKS; b++)
+        z_word = z_word | ({32{z_factor_pick[i][b]}} & factor[i][b]);
       z_rhs_odd = z_rhs_odd | ({32{z_rhs_pick[i]}} & rhs[i][1]);
     end
   end

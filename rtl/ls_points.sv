@@ -2,9 +2,11 @@
 // with forward differences, three adds a point. The start state of row s is
 // linear in s, so a row-start register R steps by K at every row, and a fixed
 // network loads R and K from the coefficients during the last row of the
-// previous pass, so passes follow each other without a gap. With two lanes,
-// lane 1 starts one cycle after lane 0 so that both take R from the same
-// register, and lane 0's result waits one cycle for lane 1's.
+// previous pass, so passes follow each other without a gap. C_0 enters only
+// the constant of N, which the solver finds last, so the network runs without
+// it and every row start adds it. With two lanes, lane 1 starts one cycle after
+// lane 0 so that both take R from the same register, and lane 0's result waits
+// one cycle for lane 1's.
 
 module ls_points #(
   parameter int LANES = 1
@@ -15,6 +17,7 @@ module ls_points #(
   input  logic [16*28-1:0]    coef,
   input  logic                request,
   input  logic                request_chain,
+  input  logic                coef_final,
   output logic                accept,
   output logic                coef_busy,
   output logic                write_valid,
@@ -30,7 +33,12 @@ module ls_points #(
 
   logic active;
   logic last_row;
+  logic start_ready;
   logic start_pass;
+  logic load_select;
+  logic c0_load;
+  logic c0_loaded;
+  logic holding;
   logic load_row;
   logic load_row_q;
   logic step_start;
@@ -48,7 +56,10 @@ module ls_points #(
   assign accept = request & ~setup_valid_q & ~sum_valid_q & ~next_ready & (~active | last_row);
   assign load_call = accept | (setup_valid_q & (call_q != 2'd3));
   assign call_next = accept ? 2'd0 : call_q + 2'd1;
-  assign coef_busy = load_call;
+  assign coef_busy = load_call | holding;
+
+  // C_0 is taken in the first cycle after the calls in which it is final
+  assign c0_load = next_ready & ~c0_loaded & coef_final;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -56,6 +67,8 @@ module ls_points #(
       call_q <= 2'd0;
       next_ready <= 1'b0;
       next_chain <= 1'b0;
+      c0_loaded <= 1'b0;
+      holding <= 1'b0;
     end else begin
       setup_valid_q <= load_call;
       if (load_call)
@@ -66,22 +79,50 @@ module ls_points #(
         next_ready <= 1'b1;
       else if (start_pass)
         next_ready <= 1'b0;
+      if (accept)
+        c0_loaded <= 1'b0;
+      else if (c0_load)
+        c0_loaded <= 1'b1;
+      if (accept)
+        holding <= 1'b1;
+      else if (c0_load)
+        holding <= 1'b0;
     end
   end
 
+  // C_0 of the pass
+  logic [27:0] c0_q [2];
+  logic [27:0] c0 [2];
+  logic        c0_clk;
+
+  clock_gate u_c0_gate (
+    .clk        (clk),
+    .enable     (c0_load | rst),
+    .test_enable(scan_en),
+    .gated_clk  (c0_clk)
+  );
+
+  always_ff @(posedge c0_clk) begin
+    c0_q[0] <= rst ? 28'd0 : coef[27:0];
+    c0_q[1] <= rst ? 28'd0 : coef[55:28];
+  end
+
+  assign c0[0] = c0_loaded ? c0_q[0] : coef[27:0];
+  assign c0[1] = c0_loaded ? c0_q[1] : coef[55:28];
+
   // Row polynomial D_k = 16 C_k0 + y C_k1 at y = s - 8: K takes D = C_k1,
-  // and R at s = 0 takes 8 D with D = 2 C_k0 - C_k1
+  // and R at s = 0 takes 8 D with D = 2 C_k0 - C_k1, here without C_0
   logic signed [29:0] d_next [4];
   logic signed [29:0] d_q [4];
   logic               d_clk;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic signed [27:0] c0;
-      logic signed [27:0] c1;
-      c0 = coef[28*(4*k + int'(call_next[0])) +: 28];
-      c1 = coef[28*(4*k + 2 + int'(call_next[0])) +: 28];
-      d_next[k] = call_next[1] ? (30'(c0) <<< 1) - 30'(c1) : 30'(c1);
+      logic signed [27:0] even;
+      logic signed [27:0] odd;
+      even = (k == 0) ? 28'sd0 : coef[28*(4*k + int'(call_next[0])) +: 28];
+      odd = coef[28*(4*k + 2 + int'(call_next[0])) +: 28];
+      d_next[k] = call_next[1] ? (30'(even) <<< 1) - 30'(odd) : 30'(odd);
     end
   end
 
@@ -268,8 +309,22 @@ module ls_points #(
   assign last_row = row == 4'(LAST_ROW);
   assign row_end = active & (column == 6'd63);
   assign next_row = row_end & ~last_row;
-  assign start_pass = next_ready & (~active | (row_end & last_row));
+  assign start_ready = next_ready & (~active | (row_end & last_row));
+  assign start_pass = start_ready & (c0_loaded | coef_final);
   assign load_row = start_pass | next_row;
+
+  // Lane 0's operands are picked before C_0 is known to be final, which only
+  // decides whether the registers take them. The pick, start_ready | next_row,
+  // is registered from the cycle before to keep it off the adder path.
+  logic ready_next;
+  logic active_next;
+  logic row_end_next;
+  logic select_next;
+
+  assign ready_next = (sum_valid_q & (sum_call_q == 2'd3)) | (next_ready & ~start_pass);
+  assign active_next = start_pass | (active & ~(row_end & last_row));
+  assign row_end_next = active & (column == 6'd62);
+  assign select_next = (ready_next & (~active_next | (row_end_next & last_row))) | (row_end_next & ~last_row);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -278,8 +333,10 @@ module ls_points #(
       row <= 4'd0;
       pass_chain <= 1'b0;
       load_row_q <= 1'b0;
+      load_select <= 1'b0;
     end else begin
       load_row_q <= load_row;
+      load_select <= select_next;
       if (start_pass) begin
         active <= 1'b1;
         column <= 6'd0;
@@ -296,6 +353,10 @@ module ls_points #(
     end
   end
 
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (load_select == (start_ready | next_row));
+
   // N already holds N + 2^26, so G is its top bits clamped to 17 bits
   function automatic logic [16:0] rounded_gain(input logic signed [51:0] value);
     logic signed [24:0] shifted;
@@ -307,13 +368,15 @@ module ls_points #(
     return shifted[16:0];
   endfunction
 
-  // Difference engines, one per lane and part
+  // Difference engines, one per lane and part; each row start adds C_0 with the step adder
   wire  [33:0] gain_entry [LANES];
   logic [LANES-1:0] lane_active;
   logic [LANES-1:0] lane_load;
+  logic [LANES-1:0] lane_select;
 
   assign lane_active[0] = active;
   assign lane_load[0] = load_row;
+  assign lane_select[0] = load_select;
 
   if (LANES == 2) begin : g_lane_one_control
     logic active_q;
@@ -327,6 +390,7 @@ module ls_points #(
 
     assign lane_active[1] = active_q;
     assign lane_load[1] = load_row_q;
+    assign lane_select[1] = load_row_q;
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -341,18 +405,24 @@ module ls_points #(
 
     for (genvar c = 0; c < 2; c++) begin : g_part
       logic signed [51:0] n;
+      logic signed [51:0] n_next;
+      logic signed [51:0] base;
+      logic signed [51:0] step;
       logic signed [46:0] d_1;
       logic signed [40:0] d_2;
       logic signed [35:0] d_3;
 
+      assign base = lane_select[l] ? {g_row_start[c].r_n, 15'd0} : n;
+      assign step = lane_select[l] ? {{2{c0[c][27]}}, c0[c], 22'd0} : 52'(d_1);
+      assign n_next = base + step;
+
       always_ff @(posedge lane_clk) begin
-        if (lane_load[l]) begin
-          n <= {g_row_start[c].r_n, 15'd0};
+        n <= n_next;
+        if (lane_select[l]) begin
           d_1 <= g_row_start[c].r_1;
           d_2 <= g_row_start[c].r_2;
           d_3 <= g_row_start[c].r_3;
         end else begin
-          n <= n + 52'(d_1);
           d_1 <= d_1 + 47'(d_2);
           d_2 <= d_2 + 41'(d_3);
         end

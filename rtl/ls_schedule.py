@@ -15,8 +15,18 @@ from collections import defaultdict
 PRODUCT_LATENCY = 2
 SUM_LATENCY = 4
 ADDEND_OFFSET = 2
-RECIPROCAL_LATENCY = 12
+RECIPROCAL_LATENCY = 9
 CONVERT_LATENCY = 2
+
+# A solve starts before the accumulator's last terms have landed (SOLVE_LEAD
+# in ls_accumulator.sv). M_00 has a register of its own and is settled from
+# the first cycle. Ring x is settled from cycle 7, ring z from 8 and ring y from 9.
+SETTLED = {"m00": 1, "x": 7, "z": 8, "y": 9}
+
+# Factor banks of each column, the same as in ls_operand_store.sv. Step k keeps
+# its factor of column i in bank k mod BANKS[i], so later steps can write their
+# factors while the updates of earlier ones still read theirs.
+BANKS = [1, 1, 1, 1, 1, 2, 2, 5]
 
 # Word layout, the same as word_t in ls_solver.sv: kind 2:0, a 5:3, b 8:6,
 # pair 10:9, lane enables 12:11, x source 14:13, z source 17:15, y from the sum
@@ -90,8 +100,16 @@ def rhs(i, half):
     return ("B", i, half)
 
 
-def factor(i):
-    return ("L", i)
+def factor(i, k):
+    return ("L", i, k % BANKS[i])
+
+
+def source_of(index):
+    if index == 0:
+        return "m00"
+    if index < 21:
+        return "xyz"[index % 3]
+    return "xy"[((index - 21) >> 1) & 1]
 
 
 def moment_entries(index):
@@ -146,11 +164,11 @@ def build():
             operation.operands.append(dict(port="z", values=[reciprocal, reciprocal], broadcast=True))
             for n in range(2):
                 if columns[n] is not None:
-                    operation.writes.append((program.define(factor(columns[n]), f"l{k}{columns[n]}"), "P", n))
+                    operation.writes.append((program.define(factor(columns[n], k), f"l{k}{columns[n]}"), "P", n))
             program.add(operation)
 
         for i in range(k + 1, 8):
-            multiplier = program.read(factor(i))
+            multiplier = program.read(factor(i, k))
             for p in range(i >> 1, 4):
                 columns = [2 * p if 2 * p >= i else None, 2 * p + 1]
                 enable = sum(1 << n for n in range(2) if columns[n] is not None)
@@ -319,6 +337,8 @@ class Scheduler:
                     self.reciprocal_busy.update(range(cycle, cycle + RECIPROCAL_LATENCY))
                     self.commit(operation, cycle, {"pivot": (pivot.register, cycle)}, {})
             for operation in sorted([o for o in converts if o.cycle is None], key=lambda o: -o.height):
+                if cycle < SETTLED[source_of(operation.fields["index"])]:
+                    continue
                 wanted = {(bus_of(v.location), cycle + CONVERT_LATENCY): "CV" for v, r, l in operation.writes}
                 if all(self.bus.get(key, "CV") == "CV" for key in wanted):
                     self.commit(operation, cycle, {}, wanted)

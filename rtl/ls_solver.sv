@@ -4,7 +4,8 @@
 // multiply-subtract lanes, beside one converter and one reciprocal unit. Each
 // schedule word is decoded as it moves down a short pipeline, from the store
 // reads before issue to the write-back of the sum. done follows the last
-// coefficient pair, or the first pivot that fails the check.
+// coefficient pair, or the first pivot that fails the check, and partial
+// marks the first cycle in which every coefficient but C_0 is final.
 
 module ls_solver (
   input  logic               clk,
@@ -16,6 +17,7 @@ module ls_solver (
   input  logic [31:0]        ridge,
   input  logic [31:0]        pivot_min,
   output logic               busy,
+  output logic               partial,
   output logic               done,
   output logic               low_pivot,
   output logic [16*28-1:0]   coef
@@ -110,9 +112,11 @@ module ls_solver (
   always_ff @(posedge clk) begin
     if (rst) begin
       done      <= 1'b0;
+      partial   <= 1'b0;
       low_pivot <= 1'b0;
     end else begin
-      done <= stop;
+      done    <= stop;
+      partial <= running && word_add.kind == KIND_COEFFICIENT && word_add.a == 3'd1;
       if (stop)
         low_pivot <= !finish;
       else if (start && !running)
@@ -166,6 +170,7 @@ module ls_solver (
     .x_odd           (x_fetched[1]),
     .z_space         (fetch_z_space),
     .z_row           ((rom_word.kind == KIND_BACK) ? rom_word.b : rom_word.a),
+    .z_step          (rom_word.b),
     .z_even          (z_fetched[0]),
     .z_odd           (z_fetched[1]),
     .y_matrix        (word_issue.kind == KIND_UPDATE),
