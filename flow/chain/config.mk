@@ -1,0 +1,74 @@
+# etdfe_chain partition
+
+export FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = etdfe_chain
+export DESIGN_NICKNAME = etdfe_chain
+
+# Sources
+include $(FLOW_DIR)/sources.mk
+
+export SDC_FILE = $(FLOW_DIR)/constraints/etdfe_chain.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# Macros
+MACRO_NAMES = fakeram7_256x34 fakeram_256x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners, SS for synthesis and slow and fast after it, with the SRAMs'
+# typical view in both
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner serves only the block's views for the top
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Floorplan
+# Sized from the first synthesis, whose 6,110 um2 of cells and 3,937 um2 of
+# SRAMs (by their LEF) need 15,950 um2 at the plan's 63% of the die. The top
+# sets the width (its core less a 40 um east column) and the height follows,
+# 295.92 x 53.928, so the core, 1.08 um in from each edge, is 66% full. A
+# height of 0.024 mod 0.048 keeps the east M4 pins on track when the top
+# mirrors the block.
+export DIE_AREA = 0 0 295.92 53.928
+export CORE_AREA = 1.08 1.08 294.84 52.65
+export UTILIZATION_TARGET = 66
+export FOOTPRINT_TCL = $(FLOW_DIR)/chain/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/chain/macro_placement.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+# Each pair's 5 um pin channel keeps 3 um of rows inside its halos, room for
+# about five hold buffers on every SRAM input
+export SRAM_CHANNEL = 5.0
+export PDN_TCL = $(FLOW_DIR)/chain/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.65
+# Hold inside the block reads a few ps worse in flat timing than alone
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/port_buffers.tcl
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
+export UNBUFFERED_PORTS = core_clk
+
+# Clock tree, with the port budgets set again once it is built
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl

@@ -1,0 +1,129 @@
+# OpenROAD-flow-scripts stages of etdfe_chain and etdfe_top
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_BUILD := $(abspath $(FLOW_DIR)/../build/flow)
+FLOW_HOME ?= /opt/orfs/flow
+
+# Placement and repair results depend on the thread count, so it is fixed
+FLOW_CORES := 8
+
+# The platform's list is replaced on the command line, where it wins. DFFHQx4
+# has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Synthesis leaves SLVT to the repair steps, because mapping with all three
+# flavours gave 44% SLVT cells, over the 32% allowed
+FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1)/orfs \
+  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(2)
+flow_results = $(FLOW_BUILD)/$(1)/orfs/results/asap7/etdfe_$(1)/base
+flow_dump = $(FLOW_BUILD)/$(1)/orfs/objects/asap7/etdfe_$(1)/base/vars.sh
+
+# A stage runs again only when the content of its inputs changes. Its stamp is
+# rewritten only then, and make compares the stamp's date.
+# $(1) level, $(2) ORFS stage, $(3) --own or nothing, $(4) further inputs,
+# $(5) settings of this stage alone
+define flow_stamp
+	@mkdir -p $(@D)
+	@$(call flow_orfs,$(1),vars $(5)) >/dev/null
+	@python3 $(FLOW_DIR)/scripts/stage_stamp.py --dump $(call flow_dump,$(1)) --stage $(2) $(3) \
+	  --config $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/sources.mk --stamp $@ $(4)
+endef
+
+.PHONY: flow-stamps-always
+flow-stamps-always:
+
+# etdfe_chain
+
+FLOW_CHAIN_BUILD := $(FLOW_BUILD)/chain
+FLOW_CHAIN_RESULTS := $(call flow_results,chain)
+FLOW_CHAIN_VIEWS := $(FLOW_CHAIN_BUILD)/views
+
+.PHONY: chain-synth chain-floorplan chain-place chain-views chain-check
+chain-synth: $(FLOW_CHAIN_BUILD)/synth.v
+chain-floorplan: $(FLOW_CHAIN_BUILD)/floorplan.odb
+chain-place: $(FLOW_CHAIN_BUILD)/placed.odb
+chain-views: $(FLOW_CHAIN_VIEWS)/etdfe_chain.lef
+
+$(FLOW_CHAIN_BUILD)/synth.stamp: flow-stamps-always
+	$(call flow_stamp,chain,synth,,,DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)')
+
+$(FLOW_CHAIN_BUILD)/synth.v: $(FLOW_CHAIN_BUILD)/synth.stamp
+	$(call flow_orfs,chain,do-yosys-canonicalize do-yosys DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)')
+	cp $(FLOW_CHAIN_RESULTS)/1_2_yosys.v $@
+
+$(FLOW_CHAIN_BUILD)/floorplan.stamp: $(FLOW_CHAIN_BUILD)/synth.v flow-stamps-always
+	$(call flow_stamp,chain,floorplan,--own,$< $(FLOW_DIR)/scripts/pin_groups.tcl)
+
+$(FLOW_CHAIN_BUILD)/floorplan.odb: $(FLOW_CHAIN_BUILD)/floorplan.stamp
+	$(call flow_orfs,chain,do-1_synth do-floorplan)
+	cp $(FLOW_CHAIN_RESULTS)/2_floorplan.odb $@
+
+$(FLOW_CHAIN_BUILD)/placed.stamp: $(FLOW_CHAIN_BUILD)/floorplan.odb flow-stamps-always
+	$(call flow_stamp,chain,place,--own,$<)
+
+$(FLOW_CHAIN_BUILD)/placed.odb: $(FLOW_CHAIN_BUILD)/placed.stamp
+	$(call flow_orfs,chain,do-place)
+	cp $(FLOW_CHAIN_RESULTS)/3_place.odb $@
+	cp $(FLOW_CHAIN_RESULTS)/3_place.sdc $(FLOW_CHAIN_BUILD)/placed.sdc
+
+# Abstract and timing views of the placed block for the top, one session a
+# corner. With several corners loaded, the fast view would get the slow
+# clock-to-output.
+$(FLOW_CHAIN_BUILD)/views.stamp: $(FLOW_CHAIN_BUILD)/placed.odb flow-stamps-always
+	$(call flow_stamp,chain,generate_abstract,--own,$< $(FLOW_DIR)/scripts/write_views.tcl)
+
+$(FLOW_CHAIN_VIEWS)/etdfe_chain.lef: $(FLOW_CHAIN_BUILD)/views.stamp
+	$(foreach corner,slow typical fast,$(call flow_orfs,chain,run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(corner) CORNERS=$(corner)) &&) true
+	mkdir -p $(FLOW_CHAIN_VIEWS)
+	cp $(foreach corner,slow typical fast,$(FLOW_CHAIN_RESULTS)/etdfe_chain_$(corner).lib) $(FLOW_CHAIN_VIEWS)/
+	cp $(FLOW_CHAIN_RESULTS)/etdfe_chain.lef $@
+
+chain-check: $(FLOW_CHAIN_BUILD)/placed.odb
+	openroad -python -no_splash -exit $(FLOW_DIR)/../scripts/check_floorplan.py chain $<
+
+# etdfe_top
+
+FLOW_TOP_BUILD := $(FLOW_BUILD)/top
+FLOW_TOP_RESULTS := $(call flow_results,top)
+
+.PHONY: top-synth top-floorplan top-place top-check
+top-synth: $(FLOW_TOP_BUILD)/synth.v
+top-floorplan: $(FLOW_TOP_BUILD)/floorplan.odb
+top-place: $(FLOW_TOP_BUILD)/placed.odb
+
+$(FLOW_TOP_BUILD)/synth.stamp: flow-stamps-always
+	$(call flow_stamp,top,synth,,,DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)')
+
+$(FLOW_TOP_BUILD)/synth.v: $(FLOW_TOP_BUILD)/synth.stamp
+	$(call flow_orfs,top,do-yosys-canonicalize do-yosys DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)')
+	cp $(FLOW_TOP_RESULTS)/1_2_yosys.v $@
+
+$(FLOW_TOP_BUILD)/floorplan.stamp: $(FLOW_TOP_BUILD)/synth.v $(FLOW_CHAIN_VIEWS)/etdfe_chain.lef flow-stamps-always
+	$(call flow_stamp,top,floorplan,--own,$< $(FLOW_DIR)/scripts/pin_groups.tcl)
+
+$(FLOW_TOP_BUILD)/floorplan.odb: $(FLOW_TOP_BUILD)/floorplan.stamp
+	$(call flow_orfs,top,do-1_synth do-floorplan)
+	cp $(FLOW_TOP_RESULTS)/2_floorplan.odb $@
+
+$(FLOW_TOP_BUILD)/placed.stamp: $(FLOW_TOP_BUILD)/floorplan.odb flow-stamps-always
+	$(call flow_stamp,top,place,--own,$<)
+
+$(FLOW_TOP_BUILD)/placed.odb: $(FLOW_TOP_BUILD)/placed.stamp
+	$(call flow_orfs,top,do-place)
+	cp $(FLOW_TOP_RESULTS)/3_place.odb $@
+	cp $(FLOW_TOP_RESULTS)/3_place.sdc $(FLOW_TOP_BUILD)/placed.sdc
+
+top-check: $(FLOW_TOP_BUILD)/placed.odb $(FLOW_CHAIN_BUILD)/placed.odb
+	openroad -python -no_splash -exit $(FLOW_DIR)/../scripts/check_floorplan.py top $^
+
+# Setup at SS on the placed databases
+.PHONY: chain-timing top-timing
+chain-timing: $(FLOW_CHAIN_BUILD)/placed.odb
+	$(call flow_orfs,chain,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=timing_slow CORNERS=slow)
+
+top-timing: $(FLOW_TOP_BUILD)/placed.odb
+	$(call flow_orfs,top,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=timing_slow CORNERS=slow)

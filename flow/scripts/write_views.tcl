@@ -1,0 +1,16 @@
+# Timing view and abstract of the placed block at the one corner in CORNERS
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set corner [lindex $::env(CORNERS) 0]
+set ::env(WRITING_VIEWS) 1
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(LEVEL_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The model counts source latency in, so it is zeroed
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

@@ -1,0 +1,74 @@
+# etdfe_top, with the two hardened etdfe_chain partitions
+
+export FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+CHAIN_VIEWS = $(abspath $(FLOW_DIR)/../build/flow/chain/views)
+
+export PLATFORM = asap7
+export DESIGN_NAME = etdfe_top
+export DESIGN_NICKNAME = etdfe_top
+
+# Sources; the partition is a black box here, read for its ports only
+include $(FLOW_DIR)/sources.mk
+
+export SYNTH_BLACKBOXES = etdfe_chain
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/top/synth_canonicalize.tcl
+export SDC_FILE = $(FLOW_DIR)/constraints/etdfe_top.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# Partition views, written from the placed block one corner at a time. The
+# SRAMs' Liberty lets synthesis resolve the partition's own instances.
+export ADDITIONAL_LEFS = $(CHAIN_VIEWS)/etdfe_chain.lef
+export ADDITIONAL_LIBS = $(foreach m,fakeram7_256x34 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# Corners, SS for synthesis and slow and fast after it
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CHAIN_VIEWS)/etdfe_chain_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CHAIN_VIEWS)/etdfe_chain_fast.lib
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+# The solver's schedule is a 256 x 28 ROM (7,168 bits), which maps to gates
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# Floorplan
+# Sized from the first synthesis at 53%, where two partitions of 6,110 um2 of
+# cells, 9,394 um2 of the top's own cells and 7,874 um2 of SRAMs need a
+# 55,640 um2 core. The 2:1 die of 338.04 x 169.02 has a 335.88 x 166.86 core
+# (52.6%). The partitions leave a 59 um spine and a 40 um east column, 39% full.
+export DIE_AREA = 0 0 338.04 169.02
+export CORE_AREA = 1.08 1.08 336.96 167.94
+export UTILIZATION_TARGET = 53
+export PARTITION_WIDTH = 295.92
+export PARTITION_HEIGHT = 53.928
+export FOOTPRINT_TCL = $(FLOW_DIR)/top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/top/macro_placement.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(FLOW_DIR)/top/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+# test_mode selects the AXI clock ahead of its reference pin, where the stock
+# reports' report_checks -from never ends
+export SKIP_REPORT_METRICS = 1
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/port_buffers.tcl
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
+export UNBUFFERED_PORTS = core_clk
+
+# Clock tree, with the port budgets set again once it is built
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
