@@ -56,8 +56,8 @@ run is the ``.rst`` file of its name.
      - top 26/30 and 16/20, partition 27/30 and 17/20, both pass
    * - ``place-1``
      - detailed placement, both levels
-     - chain -11.5, top -45.6
-     - chain -11.5, top -1038.1
+     - chain -11.5, top -20.7
+     - chain -11.5, top -424.4
      -
      -
      -

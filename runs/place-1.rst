@@ -4,9 +4,10 @@ place-1: both levels placed at 1.0 GHz
 ``make chain-place``, ``make chain-views``, ``make top-place``, then
 ``make chain-timing`` and ``make top-timing`` (setup at SS, placement
 parasitics from the platform's wire model, ideal clocks, 30 ps setup
-uncertainty, 5% derates, scan ports present but chains not stitched), with the
-RTL of the refit change under way (``bench-2``). Both levels are within the
--50 ps allowed at this stage.
+uncertainty, 5% derates, scan ports present but chains not stitched), on the
+RTL after the refit change (``bench-2``). Both levels are within the -50 ps
+allowed at this stage. An earlier placement of the top, on an intermediate
+engine RTL, read -45.6 ps and -1,038 ps.
 
 .. list-table::
    :header-rows: 1
@@ -29,24 +30,27 @@ RTL of the refit change under way (``bench-2``). Both levels are within the
      - 338.04 x 169.02 (2:1)
      - 52.6% of its core by the die rule (cells of both levels at
        synthesis and the 20 SRAMs)
-     - -45.6
-     - -1038.1
+     - -20.7
+     - -424.4
      - 62
-     - LVT 35,981, RVT 37,962, SLVT 0
+     - LVT 36,128, RVT 37,518, SLVT 0
 
 Worst paths (``timing_slow.log``)::
 
   etdfe_chain
-  u_farrow_delay/u_channel_envelope/c3[17]$_DFF_P_/D  962.01  973.49  -11.49 (VIOLATED)
+  u_farrow_delay/u_channel_envelope/c3[17]$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L)  962.01  973.49  -11.49 (VIOLATED)
   etdfe_top
-  u_engine/u_solver/g_lane[1].u_add/operand_q[21]$_DFF_P_/D  961.85 1007.48  -45.62 (VIOLATED)
-  u_engine/u_solver/g_lane[0].u_add/operand_q[21]$_DFF_P_/D  961.56 1000.50  -38.94 (VIOLATED)
+  u_engine/u_solver/g_lane[1].u_add/operand_q[18]$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L)  953.87  974.57  -20.71 (VIOLATED)
+  u_engine/u_solver/g_lane[1].u_add/operand_q[8]$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L)  953.40  973.42  -20.03 (VIOLATED)
+  u_engine/u_solver/convert_value[7]$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L)  953.41  972.29  -18.88 (VIOLATED)
 
 Diagnosis. In the partition one Farrow endpoint, the envelope channel's C3
 term (a Catmull-Rom combination followed by the first Booth row), misses by
 11 ps; the rest has margin. At the top the misses sit in the solver's adder
-operand registers, fed by the multiplier's last stage through the
-normalization select, and in the point unit's row-start adders. These are
+operand registers: the path starts at the engine's solver chain select, a
+register with high fanout behind about five buffers, and runs through the
+operand multiplexer and the adder's exponent compare and alignment, about 20
+cells. These are
 the paths the engine's own unit timing had already shown within 30 ps of the
 edge. Both are left for repair after the clock tree, which gains from real
 clock arrivals, and for the engine's area work, which will shorten them.
@@ -58,4 +62,10 @@ partition then gets the top's width less a 40 um east column, and its height
 follows at the partition's own density.
 
 Not checked at this stage: hold (no tree), clock insertion, congestion
-(global routing not run), IR drop.
+(global routing not run). A rough IR estimate of the partition (20% toggle
+on every input, about 159 mW) read 1.36% against its 0.5% share; the
+workload's own activity has not been run yet.
+
+Checks seen to fail once: ``scripts/check_floorplan.py`` passes on both placed
+databases and reported 3 failures (exit 1) on a database with the capture
+buffer turned the wrong way.

@@ -32,7 +32,7 @@ are listed under "Open items" below and in `signoff/pending`.
 | partition cells at synthesis | plan 21,000, limit 63,000 | 44,966 | `synth-1` |
 | top cells at synthesis | plan 8,000, limit 24,000 | **73,578 (over)** | `synth-1` |
 | setup slack at SS after placement, partition | at least -50 ps at this stage | -11.5 ps | `place-1` |
-| setup slack at SS after placement, top | at least -50 ps at this stage | -45.6 ps (TNS -1,038 ps) | `place-1` |
+| setup slack at SS after placement, top | at least -50 ps at this stage | -20.7 ps (TNS -424 ps) | `place-1` |
 | die outline | about 2:1 at 53% | 338.04 x 169.02 um, 52.6% | `place-1` |
 | SLVT share of cells | at most 32% | 0.03% (partition), 0% (top) | `place-1` |
 | clock insertion delay | 350 ps, 420 ps through the divider | not measured yet (no tree) | |
