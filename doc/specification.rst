@@ -542,8 +542,44 @@ of the two fakeram macros, because the kit's fakeram models OR a write into the
 old word. Every SRAM model is
 typical-only, so SRAM timing and power figures are estimates.
 
-Sizing
-------
+Sizing and floorplan
+--------------------
 
-The plan is 21,000 cells per chain and 8,000 at the top. ``LANES`` (1 or 2,
-default 1) is set after the first synthesis to bring the top nearest its plan.
+The plan was 21,000 cells per chain and 8,000 at the top. The first synthesis
+gave about 45,700 cells (6,310 um2 of standard cells) per chain and 71,500
+cells (9,420 um2) at the top, of which the engine takes about 69,000, so the
+top is over its size limit and the engine's area is open work. ``LANES``
+(1 or 2) stays at 1, the setting nearest the plan, and both settings meet
+their refit bound.
+
+The die's utilization counts the standard cells of both levels at synthesis
+and the twenty SRAMs over the top's core. With 2 x 6,110 um2 of partition
+cells, 9,394 um2 of the top's cells and 7,874 um2 of SRAMs at 53%, the core
+needs 55,640 um2. The die is therefore 338.04 x 169.02 um (2:1) with a core
+1.08 um in from each edge, in place of the plan's 240 x 120 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - contents
+   * - ``etdfe_top``
+     - 338.04 x 169.02
+     - ``u_chain0`` north (R0), ``u_chain1`` south (MX), a 59 um spine with
+       the engine and the I/Q input buffers, a 40 um east column with
+       ``axi_regs``, the repeaters and the clock root
+   * - ``etdfe_chain``
+     - 295.92 x 53.93
+     - SRAM row along the inner edge, 113 um from the east end: a 5 um
+       channel, the capture buffer facing it, then four bank pairs (set 0 and
+       set 1 of one bank facing a shared 5 um pin channel, backs abutted);
+       the I/Q delay memory in the west third against the outer edge
+
+The partition takes the top's width less the east column, and its height
+follows from its cells and SRAMs at 63%. Its ``in_*`` pins are at the west
+end of the inner edge, ``mem_*`` and ``core_clk`` along the middle of the
+inner edge. On the east edge the inputs (``cfg_*``, ``rst_n``, test,
+``obs_*``) start at the inner end and ``out_*`` and ``env_*`` sit at the
+outer end, next to their output registers, because the plan's order put the
+SRAM row between the registers and the pins and missed timing by 66 ps.
