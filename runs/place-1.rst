@@ -69,3 +69,20 @@ workload's own activity has not been run yet.
 Checks seen to fail once: ``scripts/check_floorplan.py`` passes on both placed
 databases and reported 3 failures (exit 1) on a database with the capture
 buffer turned the wrong way.
+
+Supply connections. The floorplan check was then given two more items: every
+supply pin of every cell and macro on its supply net, and every macro fixed
+inside the core with no overlap. Its first run on the placed partition
+failed::
+
+  FAIL  chain: 3252 supply pins off their supply net (u_table_access/wire6377/VDD
+        u_table_access/wire6377/VSS u_table_access/wire6376/VDD u_table_access/wire6376/VSS)
+  ok    chain: 10 macros fixed inside the core, none overlapping
+
+The buffers that repair adds during placement get no supply connection until
+a later stage connects them. The flow now runs ``global_connect`` after
+detailed placement (``flow/scripts/post_place.tcl``) at both levels. On the
+partition placed again with it, the check reads ``0 supply pins off their
+supply net`` and passes, the early sign-off still passes, and the worst slack
+is unchanged at -11.5 ps. The top's placed database was not rebuilt with the
+hook in this session.

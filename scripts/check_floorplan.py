@@ -111,6 +111,35 @@ def check_common(level, block, config):
     pin_layers = {box.getTechLayer().getName() for b in ports for p in b.getBPins() for box in p.getBoxes()}
     check(pin_layers <= set(SIGNAL_LAYERS), f'{level}: signal pins on {" ".join(sorted(pin_layers))}')
     check(config.get('MAX_ROUTING_LAYER') == 'M7', f'{level}: MAX_ROUTING_LAYER {config.get("MAX_ROUTING_LAYER")}')
+    # Every supply pin of every cell and macro on a supply net of its kind
+    unconnected = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getMTerm().getSigType()
+            if kind in ('POWER', 'GROUND'):
+                net = iterm.getNet()
+                if net is None or net.getSigType() != kind:
+                    unconnected.append(f'{inst.getName()}/{iterm.getMTerm().getName()}')
+    check(not unconnected, f'{level}: {len(unconnected)} supply pins off their supply net'
+          + (f' ({" ".join(unconnected[:4])})' if unconnected else ''))
+
+    # Macros inside the core and clear of each other
+    core = block.getCoreArea()
+    macros = [inst for inst in block.getInsts() if is_macro(inst)]
+    outside = [inst.getName() for inst in macros
+               if not (core.xMin() <= inst.getBBox().xMin() and inst.getBBox().xMax() <= core.xMax()
+                       and core.yMin() <= inst.getBBox().yMin() and inst.getBBox().yMax() <= core.yMax())]
+    overlapping = []
+    for index, first in enumerate(macros):
+        for second in macros[index + 1:]:
+            a, b = first.getBBox(), second.getBBox()
+            if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
+                overlapping.append(f'{first.getName()}/{second.getName()}')
+    check(not outside and not overlapping and all(inst.isFixed() for inst in macros),
+          f'{level}: {len(macros)} macros fixed inside the core, none overlapping'
+          + (f' (outside: {" ".join(outside[:4])}; overlapping: {" ".join(overlapping[:4])})'
+             if outside or overlapping else ''))
+
     supply_layers = set()
     for net in block.getNets():
         if net.getSigType() in ('POWER', 'GROUND'):

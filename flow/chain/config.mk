@@ -66,6 +66,7 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/port_buffers.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export UNBUFFERED_PORTS = core_clk
 
