@@ -28,6 +28,14 @@ four-state:
 	bash scripts/four_state_reset.sh
 
 -include flow/flow.mk
+-include scripts/measure.mk
+-include scripts/scan_shift.mk
+-include scripts/bus_plan.mk
+
+# Both levels to GDS, the sign-off command at each, and the project's own
+# checks. It takes hours and runs outside CI.
+signoff:
+	bash scripts/signoff.sh
 
 # CI: every check that fits in a landing
 ci:

@@ -154,7 +154,7 @@ Every port has a buffer at the top. ``ch1_`` ports are like ``ch0_``.
      - scan shift enable, clock gates' test enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 24
+     - 32
      - core_clk
      - south
      - scan chains

@@ -505,11 +505,41 @@ Test
 ----
 
 Full scan uses the kit's SDFH flops, which have no asynchronous reset, so
-every functional flop has a synchronous reset or none. The divider flop and
-the synchronizers' first stages stay out of the chains. The partition has 8
-scan chains (``scan_in[7:0]``, ``scan_out[7:0]``). The top has 24: bits 7:0
-go through ``u_chain0``, 15:8 through ``u_chain1`` and 23:16 through the top's
-own registers.
+every functional flop has a synchronous reset or none. Synthesis maps to plain
+flops, and the flow replaces each one by the SDFH of the same drive after the
+floorplan and stitches the chains by location after global placement. An
+SDFH has only an inverted output, so the data inverts at every flop along a
+chain.
+
+Two kinds of flop stay out of the chains. The divider flop drives the clock
+mux, and a scan path into it would make the clock of ``axi_regs`` follow shift
+data.
+The synchronizers' first stages are cleared asynchronously and have no scan
+twin. In each synchronizer the second stage is followed directly by the third
+in its chain, so that the second stage still feeds nothing but the third.
+
+Each chain holds the flops of one clock. The registers of ``axi_regs`` take
+``axi_clk`` through the clock mux and have a chain of their own, so no chain
+changes clock and none needs a lockup latch. No chain is longer than 800
+flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - chains
+     - flops at the first synthesis
+   * - ``etdfe_chain``
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 8
+     - 5,268
+   * - ``etdfe_top``
+     - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - 32, of which bits 7:0 pass through ``u_chain0``, 15:8 through
+       ``u_chain1``, and 31:16 through the top's own flops
+     - 10,236 of the top's own, 3 of them left out
+
 
 Memories
 --------

@@ -32,6 +32,9 @@ define flow_stamp
 	  --config $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/sources.mk --stamp $@ $(4)
 endef
 
+# Scripts that the placement hook sources, which no setting names
+FLOW_PLACE_SCRIPTS := $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/port_buffers.tcl
+
 .PHONY: flow-stamps-always
 flow-stamps-always:
 
@@ -62,17 +65,17 @@ $(FLOW_CHAIN_BUILD)/floorplan.odb: $(FLOW_CHAIN_BUILD)/floorplan.stamp
 	cp $(FLOW_CHAIN_RESULTS)/2_floorplan.odb $@
 
 $(FLOW_CHAIN_BUILD)/placed.stamp: $(FLOW_CHAIN_BUILD)/floorplan.odb flow-stamps-always
-	$(call flow_stamp,chain,place,--own,$<)
+	$(call flow_stamp,chain,place,--own,$< $(FLOW_PLACE_SCRIPTS))
 
 $(FLOW_CHAIN_BUILD)/placed.odb: $(FLOW_CHAIN_BUILD)/placed.stamp
 	$(call flow_orfs,chain,do-place)
 	cp $(FLOW_CHAIN_RESULTS)/3_place.odb $@
 	cp $(FLOW_CHAIN_RESULTS)/3_place.sdc $(FLOW_CHAIN_BUILD)/placed.sdc
 
-# Abstract and timing views of the placed block for the top, one session a
+# Abstract and timing views of the routed block for the top, one session a
 # corner. With several corners loaded, the fast view would get the slow
 # clock-to-output.
-$(FLOW_CHAIN_BUILD)/views.stamp: $(FLOW_CHAIN_BUILD)/placed.odb flow-stamps-always
+$(FLOW_CHAIN_BUILD)/views.stamp: $(FLOW_CHAIN_BUILD)/final.odb flow-stamps-always
 	$(call flow_stamp,chain,generate_abstract,--own,$< $(FLOW_DIR)/scripts/write_views.tcl)
 
 $(FLOW_CHAIN_VIEWS)/etdfe_chain.lef: $(FLOW_CHAIN_BUILD)/views.stamp
@@ -81,6 +84,7 @@ $(FLOW_CHAIN_VIEWS)/etdfe_chain.lef: $(FLOW_CHAIN_BUILD)/views.stamp
 	mkdir -p $(FLOW_CHAIN_VIEWS)
 	cp $(foreach corner,slow typical fast,$(FLOW_CHAIN_RESULTS)/etdfe_chain_$(corner).lib) $(FLOW_CHAIN_VIEWS)/
 	cp $(FLOW_CHAIN_RESULTS)/etdfe_chain.lef $@
+	cp $(FLOW_CHAIN_BUILD)/final.gds $(FLOW_CHAIN_VIEWS)/etdfe_chain.gds
 
 chain-check: $(FLOW_CHAIN_BUILD)/placed.odb
 	openroad -python -no_splash -exit $(FLOW_DIR)/../scripts/check_floorplan.py chain $<
@@ -110,15 +114,63 @@ $(FLOW_TOP_BUILD)/floorplan.odb: $(FLOW_TOP_BUILD)/floorplan.stamp
 	cp $(FLOW_TOP_RESULTS)/2_floorplan.odb $@
 
 $(FLOW_TOP_BUILD)/placed.stamp: $(FLOW_TOP_BUILD)/floorplan.odb flow-stamps-always
-	$(call flow_stamp,top,place,--own,$<)
+	$(call flow_stamp,top,place,--own,$< $(FLOW_PLACE_SCRIPTS))
 
 $(FLOW_TOP_BUILD)/placed.odb: $(FLOW_TOP_BUILD)/placed.stamp
 	$(call flow_orfs,top,do-place)
 	cp $(FLOW_TOP_RESULTS)/3_place.odb $@
 	cp $(FLOW_TOP_RESULTS)/3_place.sdc $(FLOW_TOP_BUILD)/placed.sdc
 
+# Supply feed points for sign-off, from the grid of the floorplan
+.PHONY: top-power-sources
+top-power-sources: $(FLOW_TOP_BUILD)/floorplan.odb
+	openroad -python -no_splash -exit $(FLOW_DIR)/top/bump_sources.py $< 2>/dev/null \
+	  | sed -n '/^# Generated/,$$p' > $(FLOW_DIR)/../signoff/etdfe_top.power.toml
+
 top-check: $(FLOW_TOP_BUILD)/placed.odb $(FLOW_CHAIN_BUILD)/placed.odb
 	openroad -python -no_splash -exit $(FLOW_DIR)/../scripts/check_floorplan.py top $^
+
+# Clock tree, routing, fill and GDS, the same at both levels. $(1) level
+define flow_back_end
+$(FLOW_BUILD)/$(1)/cts.stamp: $(FLOW_BUILD)/$(1)/placed.odb flow-stamps-always
+	$$(call flow_stamp,$(1),cts,--own,$$<)
+
+$(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.stamp
+	$$(call flow_orfs,$(1),do-cts)
+	cp $$(call flow_results,$(1))/4_cts.odb $$@
+
+$(FLOW_BUILD)/$(1)/grt.stamp: $(FLOW_BUILD)/$(1)/cts.odb flow-stamps-always
+	$$(call flow_stamp,$(1),grt,--own,$$<)
+
+$(FLOW_BUILD)/$(1)/grt.odb: $(FLOW_BUILD)/$(1)/grt.stamp
+	$$(call flow_orfs,$(1),do-grt)
+	cp $$(call flow_results,$(1))/5_1_grt.odb $$@
+
+$(FLOW_BUILD)/$(1)/route.stamp: $(FLOW_BUILD)/$(1)/grt.odb flow-stamps-always
+	$$(call flow_stamp,$(1),route,--own,$$<)
+
+$(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.stamp
+	$$(call flow_orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $$(call flow_results,$(1))/5_route.odb $$@
+
+$(FLOW_BUILD)/$(1)/final.stamp: $(FLOW_BUILD)/$(1)/route.odb flow-stamps-always
+	$$(call flow_stamp,$(1),final,--own,$$<)
+
+$(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/final.stamp
+	$$(call flow_orfs,$(1),do-finish do-gds)
+	cp $$(call flow_results,$(1))/6_final.odb $$@
+	cp $$(call flow_results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final.gds
+	cp $$(call flow_results,$(1))/6_final.v $(FLOW_BUILD)/$(1)/final.v
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
+$(1)-cts: $(FLOW_BUILD)/$(1)/cts.odb
+$(1)-grt: $(FLOW_BUILD)/$(1)/grt.odb
+$(1)-route: $(FLOW_BUILD)/$(1)/route.odb
+$(1)-final: $(FLOW_BUILD)/$(1)/final.odb
+endef
+
+$(eval $(call flow_back_end,chain))
+$(eval $(call flow_back_end,top))
 
 # Setup at SS on the placed databases
 .PHONY: chain-timing top-timing

@@ -58,8 +58,8 @@ module etdfe_top #(
   // Test
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [23:0] scan_in,
-  output logic [23:0] scan_out
+  input  logic [31:0] scan_in,
+  output logic [31:0] scan_out
 );
 
   // Resets and the AXI clock
@@ -444,6 +444,6 @@ module etdfe_top #(
   );
 
   // The top's own chains are stitched in the flow
-  assign scan_out[23:16] = 8'd0;
+  assign scan_out[31:16] = 16'd0;
 
 endmodule

@@ -5,6 +5,7 @@ Run under OpenROAD's Python:
     openroad -python -exit scripts/check_floorplan.py top build/flow/top/placed.odb build/flow/chain/placed.odb
 """
 
+import fnmatch
 import os
 import re
 import sys
@@ -24,7 +25,8 @@ SIDES = {
             ('core_rst_n', 'east'), ('ch*_env_*', 'north'), ('ch*_obs_*', 'south'),
             ('s_axi_*', 'south'), ('test_mode', 'south'), ('scan_*', 'south')],
 }
-SCAN_CHAINS = {'chain': 8, 'top': 24}
+SCAN_CHAINS = {'chain': 8, 'top': 32}
+SCAN_LENGTH = 800
 failures = []
 
 
@@ -217,6 +219,62 @@ def check_keepouts(level, block, halo_x, halo_y):
           + (f', found {len(inside)}: {" ".join(inside[:3])}' if inside else ''))
 
 
+def check_scan(level, block, config):
+    """Every chain traced from its input through SI pins to its output"""
+    first = int(config['SCAN_FIRST'])
+    count = int(config['SCAN_CHAINS'])
+    on_chain = set()
+    lengths = []
+    broken = []
+    for chain in range(first, first + count):
+        net = block.findBTerm(f'scan_in[{chain}]').getNet()
+        length = 0
+        while True:
+            # Next flop or the output, through any buffers that repair added
+            flops, outputs, frontier, seen = [], [], [net], set()
+            while frontier:
+                current = frontier.pop()
+                if current.getName() in seen:
+                    continue
+                seen.add(current.getName())
+                outputs += [b for b in current.getBTerms() if b.getName() == f'scan_out[{chain}]']
+                for iterm in current.getITerms():
+                    if not iterm.isInputSignal():
+                        continue
+                    inst = iterm.getInst()
+                    pin = iterm.getMTerm().getName()
+                    if pin == 'SI':
+                        flops.append(inst)
+                    elif pin == 'A' and inst.getMaster().getName().startswith('BUF'):
+                        frontier.append(inst.findITerm('Y').getNet())
+            if outputs and not flops:
+                break
+            if len(flops) == 1 and not outputs:
+                flop = flops[0]
+                if flop.getName() in on_chain:
+                    broken.append(f'{chain} loops at {flop.getName()}')
+                    break
+                on_chain.add(flop.getName())
+                length += 1
+                net = flop.findITerm('QN').getNet()
+            else:
+                broken.append(f'{chain} after {length} flops on {net.getName()}')
+                break
+        lengths.append(length)
+    scan_flops = {i.getName() for i in block.getInsts() if i.getMaster().getName().startswith('SDFH')}
+    plain = [i.getName() for i in block.getInsts()
+             if re.match(r'DFF|ASYNC', i.getMaster().getName())]
+    excluded = config.get('SCAN_EXCLUDE', '').split()
+    unlisted = [name for name in plain if not any(fnmatch.fnmatchcase(name, p) for p in excluded)]
+    check(not broken, f'{level}: {count} chains traced from scan_in to scan_out'
+          + (f' (broken: {"; ".join(broken[:4])})' if broken else ''))
+    check(on_chain == scan_flops, f'{level}: {len(on_chain)} of {len(scan_flops)} scan flops on a chain')
+    check(lengths and max(lengths) <= SCAN_LENGTH,
+          f'{level}: chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, at most {SCAN_LENGTH}')
+    check(not unlisted, f'{level}: {len(plain)} flops left out of scan, all listed'
+          + (f' (unlisted: {" ".join(unlisted[:4])})' if unlisted else ''))
+
+
 def check_top(block, chain, config):
     supply = check_common('top', block, config)
     check({'M8', 'M9'} <= supply, f'top: mesh on M8 and M9 ({" ".join(sorted(supply))})')
@@ -257,6 +315,7 @@ def main():
         check_chain(block, config)
     else:
         check_top(block, load(sys.argv[3]), config)
+    check_scan(level, block, config)
     print(f'{level}: {len(failures)} failed' if failures else f'{level}: floorplan checks passed')
     sys.exit(1 if failures else 0)
 

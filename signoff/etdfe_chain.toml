@@ -7,6 +7,13 @@ synth = "build/flow/chain/synth.v"
 odb = "build/flow/chain/final.odb"
 gds = "build/flow/chain/final.gds"
 
+# Scan flops and chains are added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flop by its scan twin and stitches the chains after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/etdfe_chain.sdc"]

@@ -1,11 +1,18 @@
 # etdfe_top: implementation side of the sign-off configuration
-include = "signoff/etdfe_top.limits.toml"
+include = ["signoff/etdfe_top.limits.toml", "signoff/etdfe_top.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/top/synth.v"
 odb = "build/flow/top/final.odb"
 gds = "build/flow/top/final.gds"
+
+# Scan flops and chains are added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flop but the divider and the synchronizers' first stages by its scan twin and stitches the chains after global placement"
 
 [[mode]]
 name = "func"
@@ -25,6 +32,9 @@ name = "fakeram_256x64"
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
-# The partition is judged by its RTL's ports until its routed views exist
+# The partition, hardened once and placed twice, with its routed views
 [[macro]]
 name = "etdfe_chain"
+lef = "build/flow/chain/views/etdfe_chain.lef"
+gds = "build/flow/chain/views/etdfe_chain.gds"
+lib = { slow = "build/flow/chain/views/etdfe_chain_slow.lib", typical = "build/flow/chain/views/etdfe_chain_typical.lib", fast = "build/flow/chain/views/etdfe_chain_fast.lib" }

@@ -47,8 +47,8 @@ module etdfe_tb;
   logic        s_axi_bvalid, s_axi_bready, s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rready;
   logic        test_mode = 0;
   logic        scan_en = 0;
-  logic [23:0] scan_in = 0;
-  logic [23:0] scan_out;
+  logic [31:0] scan_in = 0;
+  logic [31:0] scan_out;
 
   etdfe_top dut (
     .core_clk       (core_clk),

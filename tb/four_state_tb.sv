@@ -17,14 +17,14 @@ module four_state_tb;
   logic [3:0]  s_axi_wstrb = 4'hF;
   logic        test_mode = 0;
   logic        scan_en = 0;
-  logic [23:0] scan_in = 0;
+  logic [31:0] scan_in = 0;
 
   wire [11:0] ch0_out_i, ch0_out_q, ch1_out_i, ch1_out_q, ch0_env_supply, ch1_env_supply;
   wire        ch0_out_valid, ch0_env_valid, ch1_out_valid, ch1_env_valid;
   wire        s_axi_aclk, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid;
   wire [1:0]  s_axi_bresp, s_axi_rresp;
   wire [31:0] s_axi_rdata;
-  wire [23:0] scan_out;
+  wire [31:0] scan_out;
 
   etdfe_top dut (
     .core_clk       (core_clk),
@@ -128,7 +128,7 @@ module four_state_tb;
       report(9, "s_axi_bresp", {22'd0, s_axi_bresp}, 2);
       report(10, "s_axi_rresp", {22'd0, s_axi_rresp}, 2);
       report(11, "s_axi_aclk", {23'd0, s_axi_aclk}, 1);
-      report(12, "scan_out", scan_out, 24);
+      report(12, "scan_out", scan_out, 32);
     end
   end
 

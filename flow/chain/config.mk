@@ -59,17 +59,32 @@ export SRAM_CHANNEL = 5.0
 export PDN_TCL = $(FLOW_DIR)/chain/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
+# Scan, flops replaced after the floorplan and stitched after global
+# placement
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS = 8
+export SCAN_FIRST = 0
+export SCAN_STRIP = 5
+export SCAN_EXCLUDE =
+export SCAN_ADJACENT =
+
 # Placement
 export PLACE_DENSITY = 0.65
 # Hold inside the block reads a few ps worse in flat timing than alone
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export UNBUFFERED_PORTS = core_clk
 
-# Clock tree, with the port budgets set again once it is built
+# Clock tree of large LVT buffers, with the port budgets set again once it is
+# built
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_PINS = clk rclk wclk
+export TRUNK_CLOCK_PINS =
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl

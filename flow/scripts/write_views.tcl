@@ -1,14 +1,15 @@
-# Timing view and abstract of the placed block at the one corner in CORNERS
+# Timing view and abstract of the routed block at the one corner in CORNERS
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set corner [lindex $::env(CORNERS) 0]
 set ::env(WRITING_VIEWS) 1
-read_db $::env(RESULTS_DIR)/3_place.odb
+set ::clock_tree_built 1
+read_db $::env(RESULTS_DIR)/6_final.odb
 read_sdc $::env(LEVEL_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # The model counts source latency in, so it is zeroed
 set_clock_latency -source 0 [all_clocks]

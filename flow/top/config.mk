@@ -20,6 +20,8 @@ export LEVEL_SDC = $(SDC_FILE)
 # SRAMs' Liberty lets synthesis resolve the partition's own instances.
 export ADDITIONAL_LEFS = $(CHAIN_VIEWS)/etdfe_chain.lef
 export ADDITIONAL_LIBS = $(foreach m,fakeram7_256x34 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_GDS = $(CHAIN_VIEWS)/etdfe_chain.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # Corners, SS for synthesis and slow and fast after it
 export CORNER = WC
@@ -57,6 +59,18 @@ export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(FLOW_DIR)/top/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
+# Scan, flops replaced after the floorplan and stitched after global
+# placement. Bits 15:0 of the ports pass through the partitions. The
+# divider flop and the synchronizers' first stages stay out of the chains.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS = 16
+export SCAN_FIRST = 16
+export SCAN_STRIP = 5
+export SCAN_EXCLUDE = u_divider/divided* u_reset/*/first_stage*
+export SCAN_ADJACENT = u_reset/u_core_sync/second_stage* u_reset/u_core_sync/third_stage* \
+  u_reset/u_axi_sync/second_stage* u_reset/u_axi_sync/third_stage*
+
 # Placement
 export PLACE_DENSITY = 0.55
 # test_mode selects the AXI clock ahead of its reference pin, where the stock
@@ -65,11 +79,23 @@ export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export UNBUFFERED_PORTS = core_clk
 
-# Clock tree, with the port budgets set again once it is built
+# Clock tree of large LVT buffers, with the port budgets set again once it is
+# built
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_PINS =
+# Trunk from the port to the partitions' clock pins, built after the tree
+export TRUNK_CLOCK_PINS = u_chain0/core_clk u_chain1/core_clk
+export CLOCK_TRUNK_TCL = $(FLOW_DIR)/top/clock_trunk.tcl
+export TRUNK_BUFFER = BUFx12_ASAP7_75t_L
+export TRUNK_SPACING = 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/top/final_rc.tcl

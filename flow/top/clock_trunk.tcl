@@ -1,0 +1,43 @@
+# Clock trunk from the core_clk port along the spine to the partitions
+
+# The partitions' clock pins face each other across the spine at the middle of
+# their inner edges. The trunk runs west from the port along the middle of the
+# spine in buffers TRUNK_SPACING apart, and its last buffer, between the two
+# pins, drives both.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set port [$block findBTerm core_clk]
+set source [$port getNet]
+lassign [$port getFirstPinLocation] found port_x port_y
+
+set pin_x 0
+set pin_y 0
+foreach held $::trunk_pins {
+  lassign $held inst_name pin
+  lassign [[[$block findInst $inst_name] findITerm $pin] getAvgXY] found x y
+  set pin_x [expr {$pin_x + $x / double([llength $::trunk_pins])}]
+  set pin_y [expr {$pin_y + $y / double([llength $::trunk_pins])}]
+}
+
+set spacing [ord::microns_to_dbu $::env(TRUNK_SPACING)]
+set count [expr {int(ceil(($port_x - $pin_x) / double($spacing)))}]
+set step [expr {($port_x - $pin_x) / double($count)}]
+set master [$db findMaster $::env(TRUNK_BUFFER)]
+set net $source
+for {set index 1} {$index <= $count} {incr index} {
+  set buffer [odb::dbInst_create $block $master clock_trunk_$index]
+  set x [expr {int($port_x - $index * $step - [$master getWidth] / 2)}]
+  set y [expr {int($pin_y - [$master getHeight] / 2)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block clock_trunk_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+}
+
+foreach held $::trunk_pins {
+  lassign $held inst_name pin
+  [[$block findInst $inst_name] findITerm $pin] connect $net
+}
+puts "Clock trunk: $count buffers from x [format %.1f [ord::dbu_to_microns $port_x]] to [format %.1f [ord::dbu_to_microns $pin_x]] um at y [format %.1f [ord::dbu_to_microns $pin_y]] um"
