@@ -168,10 +168,13 @@ n + 45.
 Partition ports
 ---------------
 
-``etdfe_chain`` registers every ``mem_*`` and ``cfg_*`` input and every
-``mem_*`` output at its edge. Its ``in_*``, ``out_*``, ``env_*`` and ``obs_*``
-ports are the stage 0 input register, the output registers and the
-observation input register, so the top adds no register on them.
+The ``in_*``, ``out_*``, ``env_*`` and ``obs_*`` ports of ``etdfe_chain`` are
+the stage 0 input register, the output registers and the observation input
+register, so the top adds no register on them. The ``mem_*`` and ``cfg_*``
+ports are held to the pin-to-pin budgets of the partition instead, and their
+registers are placed where the logic behind them needs them, so some sit
+far from the pins and ``mem_cap_start`` and ``mem_cap_stop`` pass through
+logic before their first register.
 
 .. list-table::
    :header-rows: 1

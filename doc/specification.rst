@@ -596,18 +596,22 @@ needs 55,640 um2. The die is therefore 338.04 x 169.02 um (2:1) with a core
      - contents
    * - ``etdfe_top``
      - 338.04 x 169.02
-     - ``u_chain0`` north (R0), ``u_chain1`` south (MX), a 59 um spine with
+     - ``u_chain0`` north (R0), ``u_chain1`` south (MX), a 46 um spine with
        the engine and the I/Q input buffers, a 40 um east column with
        ``axi_regs``, the repeaters and the clock root
    * - ``etdfe_chain``
-     - 295.92 x 53.93
+     - 295.92 x 60.22
      - SRAM row along the inner edge, 113 um from the east end: a 5 um
        channel, the capture buffer facing it, then four bank pairs (set 0 and
        set 1 of one bank facing a shared 5 um pin channel, backs abutted);
        the I/Q delay memory in the west third against the outer edge
 
-The partition takes the top's width less the east column, and its height
-follows from its cells and SRAMs at 63%. Its ``in_*`` pins are at the west
+The partition takes the top's width less the east column. Its height was
+first set by its cells and SRAMs at 63%, 53.93 um, which left a strip of only
+8 um above the 42 um SRAM row for the logic there and for every east-west
+wire into the row's pin channels, and global routing overflowed at the row's
+west end. At 60.22 um the strip is 15 um and the partition's core is 62%
+full with the scan flops. Its ``in_*`` pins are at the west
 end of the inner edge, ``mem_*`` and ``core_clk`` along the middle of the
 inner edge. On the east edge the inputs (``cfg_*``, ``rst_n``, test,
 ``obs_*``) start at the inner end and ``out_*`` and ``env_*`` sit at the

@@ -39,15 +39,17 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Floorplan
-# Sized from the first synthesis, whose 6,110 um2 of cells and 3,937 um2 of
-# SRAMs (by their LEF) need 15,950 um2 at the plan's 63% of the die. The top
-# sets the width (its core less a 40 um east column) and the height follows,
-# 295.92 x 53.928, so the core, 1.08 um in from each edge, is 66% full. A
-# height of 0.024 mod 0.048 keeps the east M4 pins on track when the top
-# mirrors the block.
-export DIE_AREA = 0 0 295.92 53.928
-export CORE_AREA = 1.08 1.08 294.84 52.65
-export UTILIZATION_TARGET = 66
+# The top sets the width (its core less a 40 um east column). The height
+# leaves a strip above the 42 um SRAM row for the logic and the east-west
+# wires into the row's pin channels: at 53.928 um that strip was 8 um and
+# global routing overflowed along the row's west end (run route-1). At
+# 295.92 x 60.216 the strip is 15 um and the core, 1.08 um in from each edge,
+# holds the 6,215 um2 of cells and 3,937 um2 of SRAMs of synthesis at 60%,
+# 62% with the scan flops. A height of 0.024 mod 0.048 keeps the east M4 pins
+# on track when the top mirrors the block.
+export DIE_AREA = 0 0 295.92 60.216
+export CORE_AREA = 1.08 1.08 294.84 59.13
+export UTILIZATION_TARGET = 62
 export FOOTPRINT_TCL = $(FLOW_DIR)/chain/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/chain/macro_placement.tcl
 export MACRO_PLACE_HALO = 1 1
@@ -71,8 +73,8 @@ export SCAN_ADJACENT =
 
 # Placement
 export PLACE_DENSITY = 0.65
-# Hold inside the block reads a few ps worse in flat timing than alone
-export HOLD_SLACK_MARGIN = 15
+# Hold inside the block reads 4 to 6 ps worse in flat timing than alone
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl

@@ -116,8 +116,18 @@ if {$shift} {
   budget_out $axi $axi_out 800
 
   # Scan ports, 40% of the period
-  budget_in $core $test_in [expr {0.4 * $period}]
   budget_out $core $test_out [expr {0.4 * $period}]
+  if {$signoff} {
+    budget_in $core $test_in [expr {0.4 * $period}]
+  } else {
+    # The flow times both modes in one run with the test inputs left free.
+    # They change only in shift, so they get shift's 10 ns cycle and its 40%
+    # budget here, where the functional cycle would make the flow rebuffer
+    # scan_en's fanout to 1 ns. Sign-off holds them constant in func.
+    budget_in $core $test_in 4000
+    set_multicycle_path 10 -setup -from $test_in
+    set_multicycle_path 9 -hold -from $test_in
+  }
 }
 
 # Asynchronous resets

@@ -53,9 +53,13 @@ foreach held $::held_clock_pins {
   puts "$inst_name/$pin on [$best getName], [format %.1f [ord::dbu_to_microns $nearest]] um from its driver"
 }
 
-# Trunk to the partitions' clock pins
+# Trunk to the partitions' clock pins, and the top's registers balanced
+# against theirs
 if {[llength $::trunk_pins]} {
   source $::env(CLOCK_TRUNK_TCL)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  source $::env(CLOCK_BALANCE_TCL)
 }
 
 set ::clock_tree_built 1

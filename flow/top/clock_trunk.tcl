@@ -40,4 +40,4 @@ foreach held $::trunk_pins {
   lassign $held inst_name pin
   [[$block findInst $inst_name] findITerm $pin] connect $net
 }
-puts "Clock trunk: $count buffers from x [format %.1f [ord::dbu_to_microns $port_x]] to [format %.1f [ord::dbu_to_microns $pin_x]] um at y [format %.1f [ord::dbu_to_microns $pin_y]] um"
+puts "Clock trunk: $count buffers from x [format %.1f [ord::dbu_to_microns $port_x]] to [format %.1f [ord::dbu_to_microns [expr {int($pin_x)}]]] um at y [format %.1f [ord::dbu_to_microns [expr {int($pin_y)}]]] um"

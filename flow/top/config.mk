@@ -42,15 +42,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Floorplan
-# Sized from the first synthesis at 53%, where two partitions of 6,110 um2 of
-# cells, 9,394 um2 of the top's own cells and 7,874 um2 of SRAMs need a
-# 55,640 um2 core. The 2:1 die of 338.04 x 169.02 has a 335.88 x 166.86 core
-# (52.6%). The partitions leave a 59 um spine and a 40 um east column, 39% full.
+# Sized from the first synthesis at 53%, where two partitions of 6,215 um2 of
+# cells, 9,429 um2 of the top's own cells and 7,874 um2 of SRAMs need a
+# 56,100 um2 core. The 2:1 die of 338.04 x 169.02 has a 335.88 x 166.86 core
+# (53.0%). The partitions leave a 46 um spine and a 40 um east column, 46%
+# full.
 export DIE_AREA = 0 0 338.04 169.02
 export CORE_AREA = 1.08 1.08 336.96 167.94
 export UTILIZATION_TARGET = 53
 export PARTITION_WIDTH = 295.92
-export PARTITION_HEIGHT = 53.928
+export PARTITION_HEIGHT = 60.216
 export FOOTPRINT_TCL = $(FLOW_DIR)/top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/top/macro_placement.tcl
 export MACRO_PLACE_HALO = 1 1
@@ -76,7 +77,7 @@ export PLACE_DENSITY = 0.55
 # test_mode selects the AXI clock ahead of its reference pin, where the stock
 # reports' report_checks -from never ends
 export SKIP_REPORT_METRICS = 1
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
@@ -94,6 +95,12 @@ export TRUNK_CLOCK_PINS = u_chain0/core_clk u_chain1/core_clk
 export CLOCK_TRUNK_TCL = $(FLOW_DIR)/top/clock_trunk.tcl
 export TRUNK_BUFFER = BUFx12_ASAP7_75t_L
 export TRUNK_SPACING = 45
+# Delay ahead of the top's own tree, to meet the partitions' registers
+export CLOCK_BALANCE_TCL = $(FLOW_DIR)/top/clock_balance.tcl
+export PARTITION_LIBERTY = $(CHAIN_VIEWS)/etdfe_chain_slow.lib
+export BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export BALANCE_BUFFER_LIMIT = 24
+export DIVIDER_FLOP = u_divider/divided*
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 

@@ -1,0 +1,79 @@
+# Top registers clocked together with the partitions' registers
+
+# The trunk reaches the partitions' clock pins first, and their registers
+# follow by the partition's own insertion delay, the mean of the min and max
+# clock tree paths of its timing view. Delay buffers go in ahead of the top's
+# tree until its registers' mean arrival at SS meets theirs, because the
+# buses between the levels are single-cycle paths budgeted from that mean.
+source /opt/signoff/sdc.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set view [open $::env(PARTITION_LIBERTY)]
+set text [read $view]
+close $view
+if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> earliest]
+    || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> latest]} {
+  error "clock_balance: no clock tree paths in $::env(PARTITION_LIBERTY)"
+}
+set partition_latency [expr {($earliest + $latest) / 2.0 * 1e-12}]
+
+proc top_register_mean {} {
+  set found [::clock_arrival::latencies [::clock_arrival::macros]]
+  set sum 0.0
+  set count 0
+  dict for {pin corners} [dict get $found core_clk] {
+    set sum [expr {$sum + [dict get $corners slow]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# The mean first, which also brings the arrival times up to date
+set mean [top_register_mean]
+set pin [lindex [[get_pins u_chain0/core_clk] vertices] 0]
+set pin_arrival [dict get [::clock_arrival::at_vertex $pin rise] core_clk slow]
+set target [expr {$pin_arrival + $partition_latency}]
+
+set port_net [[$block findBTerm core_clk] getNet]
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found x y
+set master [$db findMaster $::env(BALANCE_BUFFER)]
+set added 0
+while {$mean < $target - 5e-12 && $added < $::env(BALANCE_BUFFER_LIMIT)} {
+  incr added
+  set buffer [odb::dbInst_create $block $master clock_delay_$added]
+  $buffer setLocation [expr {$x - 4000 - $added * 1000}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_delay_$added]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getInst] getName] eq "clock_trunk_1"} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  estimate_parasitics -placement
+  set mean [top_register_mean]
+}
+puts [format "Clock balance: partition registers at %.0f ps, top registers at %.0f ps after %d delay buffers" \
+  [expr {$target * 1e12}] [expr {$mean * 1e12}] $added]
+
+# The divider flop takes the clock at the port, ahead of the delay buffers,
+# because the registers on axi_clk lie behind the divider, the clock mux and
+# a tree of their own
+set divider {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(DIVIDER_FLOP) [$inst getName]]} {
+    lappend divider $inst
+  }
+}
+if {[llength $divider] != 1} {
+  error "clock_balance: [llength $divider] instances match $::env(DIVIDER_FLOP)"
+}
+set clock_pin [[lindex $divider 0] findITerm CLK]
+$clock_pin disconnect
+$clock_pin connect $port_net
+estimate_parasitics -placement
+puts "Clock balance: [[lindex $divider 0] getName] clocked from the port"
+
