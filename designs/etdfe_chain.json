@@ -78,7 +78,7 @@
       "+test=fits",
       "+test=datapath",
       "+test=memory",
-      "+test=resets"
+      "+test=resets", "+test=solver"
     ]
   },
   "spec": "doc/specification.rst",

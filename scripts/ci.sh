@@ -36,10 +36,21 @@ signoff_partial() {
     [[ $verdict == "SIGNOFF PARTIAL"* ]]
 }
 
+# The two levels' coverage runs go side by side. Each is one instrumented build
+# and one pass over the runs, so the pair takes about as long as the slower one.
+coverage_levels() {
+    signoff_partial signoff/etdfe_top.toml --only coverage -j 4 --out build/signoff/ci-coverage-top &
+    local top=$!
+    signoff_partial signoff/etdfe_chain.toml --only coverage -j 4 --out build/signoff/ci-coverage-chain
+    local chain=$?
+    wait "$top" && ((chain == 0))
+}
+
 step model        python3 -m pytest -q model
 step four_state   bash scripts/four_state_reset.sh
 step bench_top    signoff_partial signoff/etdfe_top.toml   --only lock,design,bench,mutants -j 8 --out build/signoff/ci-top
 step bench_chain  signoff_partial signoff/etdfe_chain.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-chain
+step coverage     coverage_levels
 step place_chain  make chain-place
 step early_chain  signoff_partial signoff/etdfe_chain.toml --early build/flow/chain/placed.odb --out build/signoff/ci-early-chain
 step floorplan    make chain-check

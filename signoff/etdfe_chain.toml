@@ -1,5 +1,5 @@
 # etdfe_chain partition: implementation side of the sign-off configuration
-include = "signoff/etdfe_chain.limits.toml"
+include = ["signoff/etdfe_chain.limits.toml", "signoff/coverage_chain.toml"]
 design = "designs/etdfe_chain.json"
 
 [files]

@@ -1,5 +1,5 @@
 # etdfe_top: implementation side of the sign-off configuration
-include = ["signoff/etdfe_top.limits.toml", "signoff/etdfe_top.power.toml"]
+include = ["signoff/etdfe_top.limits.toml", "signoff/etdfe_top.power.toml", "signoff/coverage_top.toml"]
 design = "design.json"
 
 [files]

@@ -1331,15 +1331,20 @@ module etdfe_tb;
     check_events(32'h1 << EVENT_REFUSED, "capture command with a swap pending");
     clear_events();
     commit_swap(0, 1, "chain 0 first swap");
+    // Slot markers on the samples right behind the commit, while the request is still seen
     set_epoch_gain(1, 1, 17'd40000, 17'h1_E000);
     request_swap(1, "chain 1 first swap");
+    u_chain1.slot_burst = 12;
     commit_swap(1, 1, "chain 1 first swap");
+    u_chain1.slot_burst = 0;
 
     // Second swap while the old set is read right up to the slot
     write_low_region(0, 17'h1_C000, 17'd30000);
     set_epoch_gain(0, 2, 17'h1_C000, 17'd30000);
     request_swap(0, "chain 0 second swap");
+    u_chain0.slot_burst = 12;
     commit_swap(0, 2, "chain 0 second swap");
+    u_chain0.slot_burst = 0;
     check_events(0, "swaps");
 
     // Cancel of a pending swap
@@ -1806,6 +1811,7 @@ module etdfe_tb;
     current_step = "power-up";
     wait_cycles(8);
     check_aclk_stopped(6);
+    check_test_clock();
     full_reset("power-up");
     check_reset_values("after power-up");
 
@@ -2019,6 +2025,381 @@ module etdfe_tb;
     check_count++;
     if (aclk_errors != 0)
       fail("s_axi_aclk stopped during a reset of one domain");
+    test_reset_release();
+  endtask
+
+  // In test mode s_axi_aclk is core_clk itself, in phase. Both resets are held meanwhile.
+  task automatic check_test_clock();
+    test_mode = 1;
+    repeat (8) begin
+      @(posedge core_clk);
+      #(period_ns / 4.0);
+      check_count++;
+      if (s_axi_aclk !== 1'b1)
+        fail($sformatf("test mode: s_axi_aclk is %b while core_clk is high", s_axi_aclk));
+      @(negedge core_clk);
+      #(period_ns / 4.0);
+      check_count++;
+      if (s_axi_aclk !== 1'b0)
+        fail($sformatf("test mode: s_axi_aclk is %b while core_clk is low", s_axi_aclk));
+    end
+    test_mode = 0;
+    check_aclk_stopped(4);
+  endtask
+
+  // The synchronizer releases at the third edge after the pin, and the reset holds four edges
+  // more, so the first sample taken after a core reset is the one of the eighth edge
+  bit numbered_on = 0;
+
+  always @(negedge core_clk) begin
+    if (numbered_on) begin
+      u_chain0.drive({2'b00, 1'b1, 1'b0, 12'(cycle_now + 1), 12'd0});
+      u_chain1.drive({2'b00, 1'b1, 1'b0, 12'(cycle_now + 1), 12'd0});
+    end
+  end
+
+  task automatic test_reset_release();
+    longint unsigned release_cycle;
+    longint unsigned first_edge[2];
+    current_step = "reset release";
+    quiet_monitors();
+    traffic(0, 100, 1000, 0);
+    traffic(1, 100, 1000, 0);
+    // Offsets of -3 and +3 leave valid flags in both delay lines when the reset lands
+    write_register(chain_register(0, ALIGN_OFFSET), 32'hFFFF_FFFD);
+    write_register(chain_register(1, ALIGN_OFFSET), 32'd3);
+    wait_cycles(60);
+    u_chain0.mode = HOLD;
+    u_chain1.mode = HOLD;
+    numbered_on = 1;
+    @(negedge core_clk);
+    core_rst_n = 0;
+    wait_cycles(12);
+    core_rst_n = 1;
+    release_cycle = cycle_now;
+    first_edge[0] = 0;
+    first_edge[1] = 0;
+    repeat (80) begin
+      @(negedge core_clk);
+      if (first_edge[0] == 0 && ch0_out_valid === 1'b1)
+        first_edge[0] = cycle_now - 45;
+      if (first_edge[1] == 0 && ch1_out_valid === 1'b1)
+        first_edge[1] = cycle_now - 45;
+    end
+    numbered_on = 0;
+    u_chain0.drive(0);
+    u_chain1.drive(0);
+    for (int c = 0; c < 2; c++) begin
+      check_count++;
+      if (first_edge[c] == 0)
+        fail($sformatf("chain %0d: no output within 80 cycles of a core reset release", c));
+      else if (first_edge[c] < release_cycle + 8)
+        fail($sformatf("chain %0d: first sample after a core reset taken at edge %0d after the release, expected 8 or later",
+                       c, longint'(first_edge[c]) - longint'(release_cycle)));
+    end
+    wait_core_ready("reset release");
+    settings_to_reset();
+    check_settings("after the reset release");
+  endtask
+
+  // A constant envelope passes the shaper unchanged, so with constant samples env_supply
+  // settles to the supply map of max(r, floor), which the bench computes
+  task automatic set_constant(int chain, logic [11:0] in_i, logic [11:0] in_q);
+    if (chain == 0) begin
+      u_chain0.constant_i = in_i;
+      u_chain0.constant_q = in_q;
+    end else begin
+      u_chain1.constant_i = in_i;
+      u_chain1.constant_q = in_q;
+    end
+  endtask
+
+  task automatic test_constant_envelopes();
+    logic [11:0] samples[2][24][2];
+    int floor[2][24];
+    int scale[2][24];
+    int offset[2][24];
+    int fraction[2][24];
+    int mismatches;
+    current_step = "constant envelopes";
+    full_reset("constant envelopes");
+    arm_monitors();
+    for (int c = 0; c < 2; c++) begin
+      for (int n = 0; n < 24; n++) begin
+        samples[c][n][0] = 12'($urandom);
+        samples[c][n][1] = 12'($urandom);
+        floor[c][n] = (n % 3 == 0) ? int'($urandom_range(4095)) : 0;
+        scale[c][n] = (int'($urandom_range(4095)) << 4) | ((n + 5 * c) % 16);
+        offset[c][n] = (n % 4 == 1) ? int'($urandom_range(4095)) - 2048 : 0;
+        fraction[c][n] = (n % 3 == 1) ? 128 : int'($urandom_range(255));
+      end
+      samples[c][0] = '{12'h800, 12'h800};
+      samples[c][1] = '{12'd0, 12'd0};
+      samples[c][2] = '{12'h7FF, 12'h7FF};
+      samples[c][3] = '{12'd0, 12'd0};
+      scale[c][2] = 65535;
+      floor[c][3] = 4095;
+      scale[c][3] = 32'h1003;
+      offset[c][3] = 0;
+    end
+    for (int c = 0; c < 2; c++) begin
+      set_expected_latency(c, 0);
+      set_constant(c, 0, 0);
+    end
+    u_chain0.mode = CONSTANT;
+    u_chain1.mode = CONSTANT;
+    mismatches = 0;
+    for (int n = 0; n < 24; n++) begin
+      int expected[2];
+      u_chain0.value_check = 0;
+      u_chain1.value_check = 0;
+      wait_cycles(2);
+      for (int c = 0; c < 2; c++) begin
+        write_register(chain_register(c, FLOOR), floor[c][n]);
+        write_register(chain_register(c, SUPPLY_SCALE), scale[c][n]);
+        write_register(chain_register(c, SUPPLY_OFFSET), 32'(offset[c][n]));
+        write_register(chain_register(c, FRACTION), fraction[c][n]);
+        expected[c] = supply_target(cordic_envelope(samples[c][n][0], samples[c][n][1]), floor[c][n], scale[c][n],
+                                    offset[c][n]);
+      end
+      // The step between constants meets the new fraction, so the envelope's Farrow overshoots
+      wait_cycles(4);
+      set_constant(0, samples[0][n][0], samples[0][n][1]);
+      set_constant(1, samples[1][n][0], samples[1][n][1]);
+      wait_cycles(4);
+      u_chain0.value_check = 1;
+      u_chain1.value_check = 1;
+      wait_cycles(110);
+      repeat (4) begin
+        for (int c = 0; c < 2; c++) begin
+          logic [11:0] supply;
+          supply = (c == 0) ? ch0_env_supply : ch1_env_supply;
+          check_count++;
+          if (supply !== 12'(expected[c])) begin
+            mismatches++;
+            if (mismatches <= 8)
+              fail($sformatf("chain %0d constant sample (%0d, %0d), floor %0d, scale 0x%04h, offset %0d: supply %0d, expected %0d",
+                             c, $signed(samples[c][n][0]), $signed(samples[c][n][1]), floor[c][n], scale[c][n],
+                             offset[c][n], supply, expected[c]));
+          end
+        end
+        @(negedge core_clk);
+      end
+    end
+    u_chain0.value_check = 0;
+    u_chain1.value_check = 0;
+    wait_cycles(2);
+    u_chain0.mode = HOLD;
+    u_chain1.mode = HOLD;
+    u_chain0.drive(0);
+    u_chain1.drive(0);
+    wait_cycles(80);
+    check_count++;
+    if (u_chain0.values_checked == 0 || u_chain1.values_checked == 0)
+      fail("no output value was checked with constant samples");
+  endtask
+
+  // Fits of constant pairs, checked against the solver arithmetic of the package. Each chain
+  // holds one sample and one observation, so every recorded pair is the same word, and the
+  // settings steer the solve into its corners: a zero pivot, a pivot that is a power of two,
+  // reciprocals that underflow or products that overflow, and sums of 2^31 and more.
+  fit_sums_t model_sums[2];
+  logic [31:0] model_gain_inv[2];
+  int model_forget[2];
+  logic [31:0] model_ridge[2];
+  logic [63:0] model_pair[2];
+
+  function automatic void forget_sums(int chain);
+    for (int k = 0; k < 21; k++)
+      model_sums[chain].moment[k] = (model_forget[chain] == 0) ? 0
+                                    : wrap40(model_sums[chain].moment[k] - (model_sums[chain].moment[k] >>> model_forget[chain]));
+    for (int k = 0; k < 8; k++)
+      for (int part = 0; part < 2; part++)
+        model_sums[chain].rhs[k][part] = (model_forget[chain] == 0) ? 0
+                                         : wrap40(model_sums[chain].rhs[k][part]
+                                                  - (model_sums[chain].rhs[k][part] >>> model_forget[chain]));
+  endfunction
+
+  task automatic prepare_fit(int chain, logic [2:0] enable, logic [31:0] gain_inv, int forget, logic [31:0] ridge,
+                             logic [11:0] in_i, logic [11:0] in_q, logic [11:0] obs_i, logic [11:0] obs_q);
+    int envelope;
+    write_register(chain_register(chain, GAIN_INV), gain_inv);
+    write_register(chain_register(chain, FORGET), forget);
+    write_register(chain_register(chain, RIDGE), ridge);
+    write_register(chain_register(chain, ENABLE), enable);
+    set_constant(chain, in_i, in_q);
+    if (chain == 0)
+      u_chain0.drive_observation({2'b00, 1'b1, 1'b0, obs_i, obs_q});
+    else
+      u_chain1.drive_observation({2'b00, 1'b1, 1'b0, obs_i, obs_q});
+    model_gain_inv[chain] = gain_inv;
+    model_forget[chain] = forget;
+    model_ridge[chain] = ridge;
+    envelope = cordic_envelope(in_i, in_q);
+    model_pair[chain] = {in_i, in_q, obs_i, obs_q, 6'(envelope >> 6), 10'(envelope >> 2)};
+  endtask
+
+  task automatic check_capture(int chain, string what);
+    int pairs[3];
+    pairs = '{0, 131, 255};
+    check_register(chain_register(chain, CAPTURE_COUNT), 256, {what, ", CAPTURE_COUNT"});
+    foreach (pairs[k]) begin
+      logic [31:0] high;
+      logic [31:0] low;
+      read_word(capture_address(chain, pairs[k], 0), high, OKAY, what);
+      read_word(capture_address(chain, pairs[k], 1), low, OKAY, what);
+      expect_equal($sformatf("%s, chain %0d pair %0d", what, chain, pairs[k]), {high, low}, model_pair[chain]);
+    end
+    for (int k = 0; k < 256; k++)
+      add_pair(model_sums[chain], model_pair[chain], longint'(model_gain_inv[chain]));
+  endtask
+
+  task automatic check_fit(int chain, logic [31:0] passes_before, string what);
+    longint coef[8][2];
+    logic [31:0] data;
+    int wrong;
+    read_register(chain_register(chain, FIT_COUNT), data);
+    if (!setting[chain][ENABLE / 4][ENABLE_FIT] || !solve_fit(model_sums[chain], model_ridge[chain], 32'd0, coef)) begin
+      expect_equal({what, ", point passes with no table"}, data[31:16], passes_before[31:16]);
+      return;
+    end
+    expect_equal({what, ", point passes"}, data[31:16], passes_before[31:16] + 1);
+    wrong = 0;
+    for (int n = 0; n < 64; n++) begin
+      int point;
+      logic [33:0] entry;
+      logic [31:0] gain_i;
+      logic [31:0] gain_q;
+      point = (n * 331 + 7) % 1024;
+      entry = point_entry(coef, point / 64, point % 64);
+      read_word(table_address(chain, point, 0), gain_i, OKAY, what);
+      read_word(table_address(chain, point, 1), gain_q, OKAY, what);
+      check_count++;
+      if (gain_i !== sign_extend17(entry[33:17]) || gain_q !== sign_extend17(entry[16:0])) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("%s: chain %0d point (%0d, %0d) %0d %0d, expected %0d %0d", what, chain, point / 64,
+                         point % 64, $signed(gain_i), $signed(gain_q), $signed(entry[33:17]), $signed(entry[16:0])));
+      end
+    end
+  endtask
+
+  // Captures on both chains, chain 1's slot a few cycles ahead when order is set
+  task automatic run_fits(bit order, bit rearm, string what);
+    logic [31:0] passes[2];
+    logic [31:0] status;
+    logic [31:0] events;
+    logic [31:0] expected_events;
+    bit chain1_first;
+    longint unsigned start;
+    for (int c = 0; c < 2; c++)
+      read_register(chain_register(c, FIT_COUNT), passes[c]);
+    wait_cycles(100);
+    write_register(CONTROL_ADDR, 32'h3);
+    for (int c = 0; c < 2; c++)
+      forget_sums(c);
+    check_state(0, ARMED, what);
+    if (order) begin
+      send_slot(1, 0);
+      wait_cycles(5);
+      send_slot(0, 0);
+    end else begin
+      fork
+        send_slot(0, 0);
+        send_slot(1, 0);
+      join
+    end
+    chain1_first = 0;
+    start = cycle_now;
+    do begin
+      read_status(status);
+      // A capture command right behind the last pair finds the accumulator still busy
+      if (rearm && chain_state(status, 1) == IDLE) begin
+        write_register(CONTROL_ADDR, 32'h2);
+        forget_sums(1);
+        check_state(1, ARMED, {what, ", chain 1 armed right after its capture"});
+        write_register(chain_register(1, ENABLE), 32'h0);
+        rearm = 0;
+      end
+      check_count++;
+      if (chain_state(status, 0) == SOLVE && chain_state(status, 1) == QUEUED && order)
+        fail($sformatf("%s: chain 0 solved ahead of chain 1, whose capture ended first", what));
+      if (chain_state(status, 1) == SOLVE && chain_state(status, 0) == QUEUED)
+        chain1_first = 1;
+    end while ((chain_state(status, 0) != IDLE || chain_state(status, 1) != IDLE) && cycle_now - start < 12000);
+    check_count++;
+    if (chain_state(status, 0) != IDLE || chain_state(status, 1) != IDLE)
+      fail($sformatf("%s: chains %s and %s, expected IDLE", what, state_name(chain_state(status, 0)),
+                     state_name(chain_state(status, 1))));
+    if (order && !chain1_first)
+      fail($sformatf("%s: chain 1 was never seen solving while chain 0 waited", what));
+
+    expected_events = 0;
+    for (int c = 0; c < 2; c++) begin
+      longint coef[8][2];
+      string prefix;
+      prefix = $sformatf("%s, chain %0d", what, c);
+      if (!setting[c][ENABLE / 4][ENABLE_CAPTURE])
+        continue;
+      check_capture(c, prefix);
+      check_fit(c, passes[c], prefix);
+      if (setting[c][ENABLE / 4][ENABLE_FIT])
+        expected_events[8 * c + (solve_fit(model_sums[c], model_ridge[c], 32'd0, coef) ? EVENT_FIT_DONE
+                                                                                         : EVENT_LOW_PIVOT)] = 1;
+    end
+    check_events(expected_events, what);
+    clear_events();
+  endtask
+
+  task automatic test_solver();
+    logic [31:0] status;
+    current_step = "solver";
+    full_reset("solver");
+    arm_monitors();
+    for (int c = 0; c < 2; c++) begin
+      set_expected_latency(c, 0);
+      model_forget[c] = 0;
+      forget_sums(c);
+    end
+    u_chain0.mode = CONSTANT;
+    u_chain1.mode = CONSTANT;
+    u_chain0.value_check = 1;
+    u_chain1.value_check = 1;
+
+    // Zero pivot beside a power-of-two pivot of 2^14
+    prepare_fit(0, 3'b011, 32'd0, 0, 32'd0, 12'd900, 12'd300, 12'd800, 12'd200);
+    prepare_fit(1, 3'b011, 32'd1, 0, 32'h4680_0000, 12'd1000, 12'd1000, 12'hFFB, 12'd5);
+    run_fits(0, 0, "zero and power-of-two pivots");
+
+    // A pivot of 2^127, whose reciprocal underflows, beside one of 2^-126, whose products overflow
+    prepare_fit(0, 3'b011, 32'h4000, 0, 32'h7F00_0000, 12'd700, 12'hD00, 12'd600, 12'hE00);
+    prepare_fit(1, 3'b011, 32'd1, 0, 32'h0080_0000, 12'h900, 12'd1500, 12'hFFB, 12'hFFC);
+    run_fits(0, 0, "underflow and overflow");
+
+    // Sums just below 2^31 on chain 0, a capture with no fit on chain 1, which is armed again
+    // as soon as it is idle
+    prepare_fit(0, 3'b011, 32'hFFFF, 0, 32'h4D00_0000, 12'h7FF, 12'h7FF, 12'h7FF, 12'h7FF);
+    prepare_fit(1, 3'b001, 32'h4000, 0, 32'h4980_0000, 12'd500, 12'hCE0, 12'd450, 12'hD40);
+    run_fits(0, 1, "large sums and a capture alone");
+
+    // Chain 1's capture ends first and chain 0 joins the queue while chain 1 still waits. The
+    // forgetting factor lifts chain 0's sums to 2^31 and more.
+    prepare_fit(0, 3'b011, 32'hFFFF, 1, 32'h4D00_0000, 12'h7FF, 12'h7FF, 12'h7FF, 12'h7FF);
+    prepare_fit(1, 3'b011, 32'h4000, 0, 32'h4980_0000, 12'd500, 12'hCE0, 12'd450, 12'hD40);
+    run_fits(1, 0, "queue order and sums above 2^31");
+
+    u_chain0.value_check = 0;
+    u_chain1.value_check = 0;
+    wait_cycles(2);
+    u_chain0.mode = HOLD;
+    u_chain1.mode = HOLD;
+    u_chain0.drive(0);
+    u_chain1.drive(0);
+    u_chain0.drive_observation(0);
+    u_chain1.drive_observation(0);
+    wait_cycles(80);
+    read_status(status);
+    expect_equal("solver end, STATUS", status, 0);
   endtask
 
   // Runs
@@ -2082,8 +2463,17 @@ module etdfe_tb;
     if (test_name == "sustained")
       sustained_figures();
     cases_done = 1;
-    if (test_name != "refit" && cases.size() > 0)
+    if (test_name != "refit" && test_name != "datapath" && cases.size() > 0)
       run_finished = 1;
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "datapath") begin
+      wait (cases_done);
+      test_constant_envelopes();
+      run_finished = 1;
+    end
   end
 
   initial begin
@@ -2118,6 +2508,14 @@ module etdfe_tb;
     wait (run_started);
     if (test_name == "resets") begin
       test_resets();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "solver") begin
+      test_solver();
       run_finished = 1;
     end
   end
@@ -2171,6 +2569,7 @@ module etdfe_tb;
       "datapath":  watchdog_cycles = 300_000;
       "memory":    watchdog_cycles = 300_000;
       "resets":    watchdog_cycles = 200_000;
+      "solver":    watchdog_cycles = 200_000;
       default: begin
         fail($sformatf("no run named %s", test_name));
         run_finished = 1;

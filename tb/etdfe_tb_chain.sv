@@ -36,6 +36,10 @@ module etdfe_tb_chain
   int amplitude = 2047;
   int slot_period = 0;
   bit slot_request = 0;
+  int slot_burst = 0;
+  int burst_left = 0;
+  logic [11:0] constant_i = 0;
+  logic [11:0] constant_q = 0;
   bit loopback = 0;
   int loop_cycles = 0;
 
@@ -126,10 +130,10 @@ module etdfe_tb_chain
 
   // Traffic generator and observation loop
   always @(negedge core_clk) begin
-    if (mode == TRAFFIC) begin
+    if (mode == TRAFFIC || mode == CONSTANT) begin
       logic valid;
       logic slot;
-      valid = ($urandom_range(99) < valid_percent);
+      valid = (mode == CONSTANT) || ($urandom_range(99) < valid_percent);
       slot = 0;
       if (valid) begin
         valid_inputs_driven++;
@@ -137,12 +141,17 @@ module etdfe_tb_chain
           slot = 1;
           slot_request = 0;
           slot_edge = cycle_now + 1;
+          burst_left = slot_burst;
           if (swap_armed) begin
             swap_armed = 0;
             epoch++;
             if (!check_after_commit)
               value_check = 0;
           end
+        end else if (burst_left > 0) begin
+          // Markers right behind a commit must not commit again
+          slot = 1;
+          burst_left--;
         end else if (slot_period > 0) begin
           slot = (valid_inputs_driven % slot_period) == 0;
         end
@@ -150,8 +159,8 @@ module etdfe_tb_chain
       // Idle cycles carry random I, Q and slot markers, which the chain must ignore
       in_valid = valid;
       in_slot = valid ? slot : 1'($urandom_range(1));
-      in_i = random_sample();
-      in_q = random_sample();
+      in_i = (mode == CONSTANT) ? constant_i : random_sample();
+      in_q = (mode == CONSTANT) ? constant_q : random_sample();
     end
 
     for (int k = 15; k > 0; k--)
