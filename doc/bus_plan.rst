@@ -1,0 +1,506 @@
+.. Written by scripts/bus_plan.py from flow/bus_plan.toml and bus_plan.rst.in,
+   with the figures of the placed databases. Edit those and run it again.
+
+Bus plan
+========
+
+FUYUE-ETDFE moves most of its data between registers that sit close together,
+but the floorplan stretches some transfers across the die. This plan lists
+every bus of more than one bit whose longest bit runs more than 60 um
+from pin to pin, with its width, routed length, pipeline registers
+(stations), repeaters and metal layers. It holds for the hardened partition
+``etdfe_chain`` in its own R0 view, which is the same for ``u_chain0`` (R0,
+north) and ``u_chain1`` (MX, south), and for ``etdfe_top``. The list of buses
+and their figures are kept in ``flow/bus_plan.toml``, which
+``scripts/bus_plan.py`` reads both to check the routed databases and to write
+this page.
+
+Buses
+-----
+
+A bus bit starts at a register output, an input port, a macro output pin or,
+where the plan names it, a logic output, and ends at a register input, an
+output port, a macro input pin or the logic of the unit it feeds. Repeaters
+(buffers and inverters, hold buffers included) are part of the bit. A
+register that the plan names as a station is passed through, so a bus with
+stations spans several clock cycles. The top adds no register on any chain
+port, so every bus of ``etdfe_top`` that meets a partition is a single-cycle
+repeated path with no station.
+
+The figures are given per bus as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+   * - bits
+     - source bits that reach the sink (a bit that fans out is counted once)
+   * - length
+     - routed wire from source to sink along the route tree of each net,
+       stations included, for the longest bit
+   * - stations
+     - registers passed between source and sink, the same for every bit
+   * - repeaters per bit
+     - buffers and inverters on the longest chain of any bit
+   * - layers
+     - layers that carry at least 10% of the bus's wire
+
+A planned length holds to 25% or 10 um, whichever is
+larger. A repeater count holds to 2 per bit on each stretch
+between two registers, so a bus with s stations may differ by
+2 (s + 1), which leaves room for hold buffers in the delay
+lines. Widths and stations must match exactly, and every layer that carries at
+least 10% of a routed bus's wire must be among the planned
+layers.
+
+The planned lengths of the partition come from a trial route of its placed
+database (global routing, then three passes of detailed routing, with no
+clock tree), rounded up to 5 um. That route showed a path through a wide
+fan-out or around the SRAM row running up to 2.4 times its Manhattan length,
+so placed lengths understate those buses. The top's planned lengths are still
+its placed Manhattan lengths along the repeaters, rounded up to 5 um, and
+must be set again from its first routed run. The planned layers are those
+that carry at least 5% of a bus's wire in the partition's trial route, and at
+the top those that global routing gave at least 5% of a bus's guides. The
+measured length and the figures in parentheses are from the placed
+databases, and a figure outside its tolerance is marked with an asterisk.
+
+Partition
+---------
+
+The settings arrive on ``cfg_*`` at the east edge. Placement pulls the
+floor register most of the way to the shaper, and the fraction register
+feeds the Farrow at the west end, so the settings buses are the longest in
+the partition. The input sample is carried through the seven CORDIC stages to
+the I/Q delay memory, the delayed I/Q waits nine stages beside the table read
+before the complex gain, and the table position waits eleven stages before
+the output alignment. The supply target waits twelve stages in
+``u_supply_delay`` and then crosses to the output alignment in one cycle. The
+table SRAM row lies along the inner edge, so its read data and write data
+cross to the table read and the engine port logic, and the output registers
+drive both the east pins and the capture ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - bits
+     - from
+     - to
+     - length, plan (um)
+     - length, placed (um)
+     - stations
+     - repeaters per bit
+     - layers
+   * - ``settings_in``
+     - 71
+     - ``cfg_*`` pins, east edge
+     - settings registers
+     - 390 ± 98
+     - 267 \*
+     - 0
+     - 4 (4)
+     - M2 M3 M4 M5 M6 (M2 M3 M4 M5 M6)
+   * - ``floor_to_shaper``
+     - 12
+     - ``floor`` register
+     - ``u_envelope_shaper``
+     - 450 ± 112
+     - 295 \*
+     - 0
+     - 7 (7)
+     - M2 M3 M4 M5 M6 (M2 M4 M5 M6)
+   * - ``fraction_to_farrow``
+     - 8
+     - ``fraction`` register
+     - ``u_farrow_delay``, three channels
+     - 375 ± 94
+     - 299
+     - 0
+     - 5 (5)
+     - M2 M3 M4 M5 M6 (M2 M3 M4 M5 M6)
+   * - ``settings_to_supply_map``
+     - 36
+     - ``fraction``, ``scale``, ``supply_offset`` registers
+     - ``u_supply_map``
+     - 270 ± 68
+     - 202 \*
+     - 0
+     - 4 (4)
+     - M2 M3 M4 M5 M6 (M2 M3 M4 M5 M6)
+   * - ``iq_to_delay_memory``
+     - 24
+     - stage 0 input register (``sample_i``, ``sample_q``)
+     - I/Q delay memory write data, stage 8
+     - 115 ± 29
+     - 109
+     - 7
+     - 10 (10)
+     - M2 M3 M4 (M2 M3 M4)
+   * - ``envelope_to_delay_memory``
+     - 12
+     - CORDIC envelope register, stage 7
+     - I/Q delay memory write data, stage 8
+     - 60 ± 15
+     - 58
+     - 0
+     - 2 (2)
+     - M2 M3 M4 M5 M7 (M2 M3 M4)
+   * - ``table_data_datapath``
+     - 272
+     - table SRAM read data, both sets
+     - ``u_table_read`` corner selection
+     - 280 ± 70
+     - 170 \*
+     - 0
+     - 0 (0)
+     - M2 M3 M4 M5 M6 (M2 M3 M4 M5 M6)
+   * - ``table_data_engine``
+     - 272
+     - table SRAM read data, both sets
+     - ``u_table_access`` read return
+     - 280 ± 70
+     - 213
+     - 0
+     - 3 (3)
+     - M2 M3 M4 M5 M6 (M2 M3 M4 M5 M6)
+   * - ``table_write_in``
+     - 90
+     - ``mem_wr0_*``, ``mem_wr1_*`` pins, inner edge
+     - write lane registers in ``u_table_access``
+     - 70 ± 18
+     - 63
+     - 0
+     - 1 (1)
+     - M2 M3 M4 M6 (M2 M3 M4)
+   * - ``table_write_row``
+     - 352
+     - write and address multiplexers in ``u_table_access``
+     - table SRAM row pins
+     - 150 ± 38
+     - 61 \*
+     - 0
+     - 1 (1)
+     - M2 M3 M4 M5 M6 (M2 M3 M4 M5)
+   * - ``engine_requests_in``
+     - 15
+     - ``mem_rd_*``, ``mem_cap_*``, ``mem_swap_req`` pins, inner edge
+     - ``u_table_access``, ``u_capture_unit``, ``u_swap_control``
+     - 210 ± 52
+     - 195
+     - 0
+     - 2 (2)
+     - M2 M3 M4 M5 M6 (M2 M3 M4 M6)
+   * - ``engine_returns_out``
+     - 71
+     - read data, capture and swap registers
+     - ``mem_rd_*``, ``mem_cap_*``, ``mem_swap_*``, ``mem_set_valid``, ``mem_active_set`` pins
+     - 195 ± 49
+     - 183
+     - 0
+     - 4 (4)
+     - M2 M3 M4 M6 (M2 M3 M4)
+   * - ``read_return_select``
+     - 4
+     - read request and active set registers
+     - read return selection registers in ``u_table_access``
+     - 120 ± 30
+     - 102
+     - 0
+     - 4 (4)
+     - M2 M3 M4 (M2 M3 M4)
+   * - ``capture_write``
+     - 64
+     - ``u_capture_unit`` write data register
+     - capture buffer write data
+     - 90 ± 22
+     - 80
+     - 0
+     - 2 (2)
+     - M2 M3 M4 M5 M6 (M2 M3 M4 M5 M6)
+   * - ``supply_delay``
+     - 12
+     - supply target register, stage 32
+     - ``u_output_align`` supply register, stage 45
+     - 145 ± 36
+     - 136
+     - 12
+     - 14 (14)
+     - M2 M3 M4 (M2 M3 M4)
+   * - ``iq_to_complex_gain``
+     - 24
+     - Farrow I/Q output registers, stage 32
+     - ``u_complex_gain``, stage 42
+     - 110 ± 28
+     - 101
+     - 9
+     - 12 (12)
+     - M2 M3 M4 M6 (M1 M2 M3 M6 \*)
+   * - ``table_address``
+     - 8
+     - table index register, stage 33
+     - bank address registers in ``u_table_read``
+     - 50 ± 12
+     - 47
+     - 0
+     - 1 (1)
+     - M2 M3 M4 (M2 M3)
+   * - ``table_position``
+     - 16
+     - table index register, stage 33
+     - ``u_output_align`` position register, stage 45
+     - 100 ± 25
+     - 95
+     - 11
+     - 12 (12)
+     - M2 M3 M4 (M1 M2 M3 \*)
+   * - ``predistorted_iq``
+     - 24
+     - ``u_complex_gain`` output registers, stage 44
+     - ``u_output_align`` I/Q register, stage 45
+     - 45 ± 11
+     - 42
+     - 0
+     - 1 (1)
+     - M2 M3 M4 (M2 M4)
+   * - ``outputs``
+     - 38
+     - output registers in ``u_output_align``
+     - ``out_*``, ``env_*`` pins, east edge
+     - 140 ± 35
+     - 115
+     - 0
+     - 4 (4)
+     - M2 M3 M4 M6 (M2 M3 M4 M6)
+   * - ``capture_reference``
+     - 24
+     - I/Q output registers
+     - capture ring in ``u_capture_unit``
+     - 125 ± 31
+     - 105
+     - 0
+     - 4 (4)
+     - M2 M3 M4 M6 (M2 M3 M4 M6)
+
+Top
+---
+
+Chain 0's observation input and chain 1's supply target cross the die,
+because the observation ports sit on the south edge and both supply targets
+on the north edge. The engine in the spine drives and reads the memory port on
+the inner edge of each partition, and the register file in the east column
+feeds chain 0's settings and the engine's memory access. Three buses inside
+the engine are planned because placement spread them past 60 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - bits
+     - from
+     - to
+     - length, plan (um)
+     - length, placed (um)
+     - stations
+     - repeaters per bit
+     - layers
+   * - ``ch0_observation_in``
+     - 25
+     - ``ch0_obs_*`` ports, south edge
+     - ``u_chain0`` ``obs_*`` pins
+     - 160 ± 40
+     - 159
+     - 0
+     - 1 (1)
+     - M3 M4 M5 M7 (M5 M7)
+   * - ``ch0_samples_out``
+     - 25
+     - ``u_chain0`` ``out_*`` pins
+     - ``ch0_out_*`` ports, east edge
+     - 110 ± 28
+     - 110
+     - 0
+     - 1 (1)
+     - M3 M4 (M3 M4)
+   * - ``ch1_samples_out``
+     - 25
+     - ``u_chain1`` ``out_*`` pins
+     - ``ch1_out_*`` ports, east edge
+     - 115 ± 29
+     - 115
+     - 0
+     - 2 (2)
+     - M3 M4 M5 (M3 M4 M5)
+   * - ``ch1_supply_out``
+     - 13
+     - ``u_chain1`` ``env_*`` pins
+     - ``ch1_env_*`` ports, north edge
+     - 175 ± 44
+     - 175
+     - 0
+     - 1 (1)
+     - M3 M4 M5 (M3 M5)
+   * - ``ch0_settings``
+     - 71
+     - chain 0 settings in ``u_regs``
+     - ``u_chain0`` ``cfg_*`` pins
+     - 90 ± 22
+     - 86
+     - 0
+     - 2 (2)
+     - M3 M4 M5 M7 (M3 M5)
+   * - ``ch0_engine_requests``
+     - 15
+     - ``u_engine`` memory access and control
+     - ``u_chain0`` ``mem_rd_*``, ``mem_cap_*``, ``mem_swap_req`` pins
+     - 145 ± 36
+     - 144
+     - 0
+     - 3 (3)
+     - M2 M3 M4 M5 (M2 M3 M5)
+   * - ``ch1_engine_requests``
+     - 15
+     - ``u_engine`` memory access and control
+     - ``u_chain1`` ``mem_rd_*``, ``mem_cap_*``, ``mem_swap_req`` pins
+     - 120 ± 30
+     - 115
+     - 0
+     - 2 (2)
+     - M2 M3 M4 M5 (M2 M4 M5)
+   * - ``ch0_table_write``
+     - 45
+     - ``u_engine`` point pass and memory access
+     - ``u_chain0`` ``mem_wr*`` pins
+     - 60 ± 15
+     - 59
+     - 0
+     - 0 (0)
+     - M3 M5 (M3 M5)
+   * - ``ch0_engine_returns``
+     - 71
+     - ``u_chain0`` ``mem_*`` outputs
+     - ``u_engine``, ``u_regs``
+     - 185 ± 46
+     - 182
+     - 0
+     - 2 (2)
+     - M2 M3 M4 M5 (M2 M3 M4 M5)
+   * - ``ch1_engine_returns``
+     - 71
+     - ``u_chain1`` ``mem_*`` outputs
+     - ``u_engine``, ``u_regs``
+     - 120 ± 30
+     - 119
+     - 0
+     - 1 (1)
+     - M2 M3 M4 M5 (M3 M4 M5)
+   * - ``ch0_scan_in``
+     - 8
+     - ``scan_in[7:0]`` ports, south edge
+     - ``u_chain0`` ``scan_in`` pins
+     - 170 ± 42
+     - 170
+     - 0
+     - 1 (1)
+     - M4 M5 M7 (M4 M5 M7)
+   * - ``ch1_scan_in``
+     - 8
+     - ``scan_in[15:8]`` ports, south edge
+     - ``u_chain1`` ``scan_in`` pins
+     - 65 ± 16
+     - 60
+     - 0
+     - 1 (1)
+     - M3 M4 (M3 M4)
+   * - ``ch0_scan_out``
+     - 8
+     - ``u_chain0`` ``scan_out`` pins
+     - ``scan_out[7:0]`` ports, south edge
+     - 180 ± 45
+     - 175
+     - 0
+     - 1 (1)
+     - M3 M4 M5 (M4 M5)
+   * - ``ch1_scan_out``
+     - 8
+     - ``u_chain1`` ``scan_out`` pins
+     - ``scan_out[15:8]`` ports, south edge
+     - 65 ± 16
+     - 62
+     - 0
+     - 1 (1)
+     - M3 M4 (M3 M4)
+   * - ``axi_memory_request``
+     - 30
+     - memory request registers in ``u_regs`` (``mem_req``, ``mem_write``, ``mem_wdata``, ``request_address``)
+     - ``u_engine`` memory access
+     - 245 ± 61
+     - 241
+     - 0
+     - 5 (5)
+     - M2 M3 M4 M5 M6 (M2 M3 M4 M6)
+   * - ``axi_memory_response``
+     - 34
+     - ``u_engine`` memory access (``mem_ack``, ``mem_rdata``, ``mem_resp``)
+     - ``u_regs`` read data and response
+     - 200 ± 50
+     - 197
+     - 0
+     - 3 (3)
+     - M2 M3 M4 M5 M6 (M2 M4 M6)
+   * - ``accumulator0_ring_x``
+     - 560
+     - ``u_accumulator0`` x ring word
+     - next word of the ring
+     - 75 ± 19
+     - 74
+     - 0
+     - 2 (2)
+     - M1 M2 M3 M4 (M1 M2 M3 M4)
+   * - ``accumulator1_digits``
+     - 4
+     - ``u_accumulator1`` pair register
+     - supply and envelope index digit registers
+     - 70 ± 18
+     - 65
+     - 0
+     - 1 (1)
+     - M2 M3 M4 (M2 M4)
+   * - ``points_d3``
+     - 30
+     - ``u_points`` d register
+     - ``u_points`` d3 register
+     - 75 ± 19
+     - 72
+     - 0
+     - 3 (3)
+     - M1 M2 M3 M4 (M2 M3)
+
+The input samples of both chains, chain 1's observation input, chain 0's
+supply target, chain 1's settings and chain 1's table write lane stay within
+60 um and are not listed. Some buses are listed although they are under
+60 um here: the envelope write into the delay memory, the table
+address, the predistorted I/Q and chain 0's table write lane. A later
+placement of the partition put the table address and the predistorted I/Q
+over it, so the plan keeps them to avoid losing them to a small shift.
+
+Checking
+--------
+
+``make bus-plan`` reads ``build/flow/chain/final.odb`` and
+``build/flow/top/final.odb`` and fails when a database is missing or not
+routed, when a bus of more than 60 um between registers, ports or
+macro pins is not in the plan, or when a planned figure is outside its
+tolerance. Long wires from a register into the logic of another unit are
+measured where the plan lists them but are not searched for. ``make
+bus-plan-doc`` writes this page again from the routed run.
+
+The clock tree adds hold buffers on the input pins' paths and in front of the
+SRAMs, which raises some repeater counts past their tolerance. On a later
+placement of the partition, the clock tree took ``settings_in`` from 4 to 8
+repeaters per bit and ``capture_write`` from 2 to 10. The repeater counts and the top's lengths
+are therefore set again from the first routed run: ``scripts/bus_plan.py
+--rebaseline PATH`` writes a copy of the plan with that run's figures, which
+replaces ``flow/bus_plan.toml`` once it has been reviewed. A change of width
+or stations is a change of the design and is not taken that way.
