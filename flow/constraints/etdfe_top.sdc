@@ -117,16 +117,14 @@ if {$shift} {
 
   # Scan ports, 40% of the period
   budget_out $core $test_out [expr {0.4 * $period}]
-  if {$signoff} {
-    budget_in $core $test_in [expr {0.4 * $period}]
-  } else {
+  budget_in $core $test_in [expr {0.4 * $period}]
+  if {!$signoff} {
     # The flow times both modes in one run with the test inputs left free.
-    # They change only in shift, so they get shift's 10 ns cycle and its 40%
-    # budget here, where the functional cycle would make the flow rebuffer
-    # scan_en's fanout to 1 ns. Sign-off holds them constant in func.
-    budget_in $core $test_in 4000
-    set_multicycle_path 10 -setup -from $test_in
-    set_multicycle_path 9 -hold -from $test_in
+    # They change only in shift, whose 10 ns cycle sign-off times in its own
+    # mode, so their setup is cut here, where the functional cycle would make
+    # the flow rebuffer the fanout of scan_en for 1 ns. Hold stays, for the
+    # shift paths' repair. Sign-off holds them constant in func.
+    set_false_path -setup -from $test_in
   }
 }
 

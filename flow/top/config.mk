@@ -28,6 +28,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CHAIN_VIEWS)/etdfe_chain_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CHAIN_VIEWS)/etdfe_chain_fast.lib
+# The typical corner serves only the hand-off views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(CHAIN_VIEWS)/etdfe_chain_typical.lib
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # Synthesis
