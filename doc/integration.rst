@@ -9,12 +9,21 @@ behaviour are in ``doc/interface.rst``.
 Views
 -----
 
-The hand-off views are the routed block's GDS, LEF abstract, slow and fast
-Liberty, netlist, SPEF, the SDC (``flow/constraints/etdfe_top.sdc``, both
-modes, chosen by ``SIGNOFF_MODE``), the pin order and the bus plan. The block
-has been taken through placement so far, so none of them exists yet, and the
-Makefile has no hand-off target. None of them will be committed: each is
-rebuilt from the checkout.
+``make handoff`` writes the hand-off views of the routed block into
+``build/handoff/``: the GDS, the netlist, the SPEF, the LEF abstract (which
+also gives the pin order), Liberty at the slow, typical and fast corners, the
+constraints of each mode with the port budgets' reference registers
+resolved, the bus plan (``doc/bus_plan.rst``, checked against the routed
+databases by ``make bus-plan``) and this page. None of them is committed:
+each is rebuilt from the checkout. The constraints in
+``flow/constraints/etdfe_top.sdc`` are the source, with the mode chosen by
+``SIGNOFF_MODE``.
+
+The SRAM power assumed for the drop analysis is the specification's: 2 mW per
+256x34 macro, 3 mW per 256x64 and 2 mW per 1R1W at full rate, 42 mW for the
+twenty. The supplies are fed from bumps on a 50 um pitch for each rail, each
+feeding the M9 straps under its 16 um pad, as
+``signoff/etdfe_top.power.toml`` lists them.
 
 Clocks and resets
 -----------------

@@ -583,10 +583,14 @@ top is over its size limit and the engine's area is open work. ``LANES``
 their refit bound.
 
 The die's utilization counts the standard cells of both levels at synthesis
-and the twenty SRAMs over the top's core. With 2 x 6,110 um2 of partition
-cells, 9,394 um2 of the top's cells and 7,874 um2 of SRAMs at 53%, the core
-needs 55,640 um2. The die is therefore 338.04 x 169.02 um (2:1) with a core
-1.08 um in from each edge, in place of the plan's 240 x 120 um.
+and the twenty SRAMs over the top's core. At the frozen RTL's synthesis a
+partition has 6,215 um2 of standard cells and the top 9,429 um2, and the
+twenty SRAMs take 7,874 um2 by their LEF. That is 2 x 6,215 + 9,429 + 7,874 =
+29,733 um2, which at 53% needs a core of 56,100 um2, or 335.0 x 167.5 um as a
+2:1 rectangle. On the placement grid the core is 335.88 x 166.86 um
+(56,045 um2, 53.05%), 1.08 um in from each edge, so the die is
+338.04 x 169.02 um (57,134 um2), exactly 2:1 and long east-west. The plan's
+240 x 120 um had assumed 7,000 um2 of cells in all.
 
 .. list-table::
    :header-rows: 1
@@ -617,3 +621,15 @@ inner edge. On the east edge the inputs (``cfg_*``, ``rst_n``, test,
 ``obs_*``) start at the inner end and ``out_*`` and ``env_*`` sit at the
 outer end, next to their output registers, because the plan's order put the
 SRAM row between the registers and the pins and missed timing by 66 ps.
+
+RTL freeze
+----------
+
+The RTL is frozen with this revision of the specification, and with it the
+die outline of 338.04 x 169.02 um derived above. A later change of the RTL
+needs a reason from a report, a review or a failing test, and the run record
+that follows it names that reason. The last changes before the freeze came
+from the first full pass to layout: the top's scan ports grew from 24 to 32
+bits, because 8 chains through the top's own 10,236 flops would have been
+over 800 flops long.
+

@@ -14,6 +14,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flop by its scan twin and stitches the chains after global placement"
 
+# The partition has no clock mux of its own: the top's mux takes test_mode.
+# The port stays so that the partition's ports are those of the plan.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the clock mux that test_mode selects is in the top; the partition keeps the plan's port"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/etdfe_chain.sdc"]

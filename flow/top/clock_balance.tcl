@@ -59,9 +59,10 @@ while {$mean < $target - 5e-12 && $added < $::env(BALANCE_BUFFER_LIMIT)} {
 puts [format "Clock balance: partition registers at %.0f ps, top registers at %.0f ps after %d delay buffers" \
   [expr {$target * 1e12}] [expr {$mean * 1e12}] $added]
 
-# The divider flop takes the clock at the port, ahead of the delay buffers,
-# because the registers on axi_clk lie behind the divider, the clock mux and
-# a tree of their own
+# The divider flop takes the clock where the top's own tree starts, after the
+# delay buffers and ahead of the tree's levels, because the registers on
+# axi_clk lie behind the divider, the clock mux and a tree of their own, about
+# as deep as the top's tree
 set divider {}
 foreach inst [$block getInsts] {
   if {[string match $::env(DIVIDER_FLOP) [$inst getName]]} {
@@ -71,9 +72,12 @@ foreach inst [$block getInsts] {
 if {[llength $divider] != 1} {
   error "clock_balance: [llength $divider] instances match $::env(DIVIDER_FLOP)"
 }
+set tree_start $port_net
+if {$added > 0} {
+  set tree_start [$block findNet clock_delay_$added]
+}
 set clock_pin [[lindex $divider 0] findITerm CLK]
 $clock_pin disconnect
-$clock_pin connect $port_net
+$clock_pin connect $tree_start
 estimate_parasitics -placement
-puts "Clock balance: [[lindex $divider 0] getName] clocked from the port"
-
+puts "Clock balance: [[lindex $divider 0] getName] clocked from [$tree_start getName]"
