@@ -9,7 +9,7 @@ MEASURE_CHAIN ?= build/signoff/etdfe_chain
 MEASURE_TOP_ODB ?= build/flow/top/final.odb
 MEASURE_CHAIN_ODB ?= build/flow/chain/final.odb
 MEASURE_THREADS ?= 4
-MEASURE_CASES := $(MEASURE_DIR)/../tests/cases/measure
+MEASURE_CASES := $(MEASURE_DIR)/../tests/cases
 
 .PHONY: measure flat-timing clock-insertion utilization measure-cases
 
@@ -37,10 +37,10 @@ endef
 
 measure-cases:
 	$(call measure_must_fail,flat-timing,$(PYTHON) $(MEASURE_DIR)/flat_timing.py --top $(MEASURE_TOP) \
-	  --chain $(MEASURE_CHAIN) --top-spef $(MEASURE_CASES)/truncated.spef --modes func --threads $(MEASURE_THREADS) \
-	  --work build/measure/cases/flat_timing,truncated.spef line)
+	  --chain $(MEASURE_CHAIN) --top-spef $(MEASURE_CASES)/measure_truncated.spef --modes func --threads $(MEASURE_THREADS) \
+	  --work build/measure/cases/flat_timing,measure_truncated.spef line)
 	$(call measure_must_fail,clock-insertion,$(PYTHON) $(MEASURE_DIR)/clock_insertion.py --top $(MEASURE_TOP) \
-	  --chain $(MEASURE_CHAIN) --chain-netlist $(MEASURE_CASES)/chain_ports_only.v --threads $(MEASURE_THREADS) \
+	  --chain $(MEASURE_CHAIN) --chain-netlist $(MEASURE_CASES)/measure_chain_ports_only.v --threads $(MEASURE_THREADS) \
 	  --work build/measure/cases/clock_insertion,not a linked etdfe_chain)
 	$(call measure_must_fail,utilization,$(OPENROAD) -python -no_splash -exit $(MEASURE_DIR)/utilization.py \
-	  --top $(MEASURE_TOP_ODB) --chain $(MEASURE_CASES)/slvt_heavy_chain.def,chain SLVT share)
+	  --top $(MEASURE_TOP_ODB) --chain $(MEASURE_CASES)/measure_slvt_heavy_chain.def,chain SLVT share)
