@@ -1,5 +1,5 @@
 .. Written by scripts/bus_plan.py from flow/bus_plan.toml and bus_plan.rst.in,
-   with the figures of the placed databases. Edit those and run it again.
+   with the figures of the layout-1 databases. Edit those and run it again.
 
 Bus plan
 ========
@@ -54,16 +54,15 @@ lines. Widths and stations must match exactly, and every layer that carries at
 least 10% of a routed bus's wire must be among the planned
 layers.
 
-The planned lengths of the partition come from a trial route of its placed
-database (global routing, then three passes of detailed routing, with no
-clock tree), rounded up to 5 um. That route showed a path through a wide
-fan-out or around the SRAM row running up to 2.4 times its Manhattan length,
-so placed lengths understate those buses. The top's planned lengths are still
-its placed Manhattan lengths along the repeaters, rounded up to 5 um, and
-must be set again from its first routed run. The planned layers are those
-that carry at least 5% of a bus's wire in the partition's trial route, and at
-the top those that global routing gave at least 5% of a bus's guides. The
-measured length and the figures in parentheses are from the placed
+The planned lengths, repeaters and layers of the partition come from its
+first routed run (``layout-1``), lengths rounded up to 5 um. A path through
+a wide fan-out or around the SRAM row runs up to 2.4 times its Manhattan
+length there, so placed lengths understate those buses. The top's planned
+lengths are still its placed Manhattan lengths along the repeaters, rounded
+up to 5 um, and its planned layers those that global routing gave at least
+5% of a bus's guides. Both must be set again from the top's first routed
+run. The
+measured length and the figures in parentheses are from the layout-1
 databases, and a figure outside its tolerance is marked with an asterisk.
 
 Partition
@@ -89,7 +88,7 @@ drive both the east pins and the capture ring.
      - from
      - to
      - length, plan (um)
-     - length, placed (um)
+     - length, layout-1 (um)
      - stations
      - repeaters per bit
      - layers
@@ -97,134 +96,134 @@ drive both the east pins and the capture ring.
      - 71
      - ``cfg_*`` pins, east edge
      - settings registers
-     - 390 ± 98
-     - 267 \*
+     - 275 ± 69
+     - 271
      - 0
-     - 4 (4)
-     - M2 M3 M4 M5 M6 (M2 M3 M4 M5 M6)
+     - 11 (11)
+     - M2 M3 M4 M5 M6 M7 (M2 M3 M4 M5 M6)
    * - ``floor_to_shaper``
      - 12
      - ``floor`` register
      - ``u_envelope_shaper``
-     - 450 ± 112
-     - 295 \*
+     - 130 ± 32
+     - 128
      - 0
-     - 7 (7)
-     - M2 M3 M4 M5 M6 (M2 M4 M5 M6)
+     - 4 (4)
+     - M2 M3 M4 (M3 M4)
    * - ``fraction_to_farrow``
      - 8
      - ``fraction`` register
      - ``u_farrow_delay``, three channels
-     - 375 ± 94
-     - 299
+     - 325 ± 81
+     - 321
      - 0
      - 5 (5)
-     - M2 M3 M4 M5 M6 (M2 M3 M4 M5 M6)
+     - M2 M3 M4 M5 M6 (M2 M4 M6)
    * - ``settings_to_supply_map``
      - 36
      - ``fraction``, ``scale``, ``supply_offset`` registers
      - ``u_supply_map``
-     - 270 ± 68
-     - 202 \*
+     - 220 ± 55
+     - 217
      - 0
-     - 4 (4)
-     - M2 M3 M4 M5 M6 (M2 M3 M4 M5 M6)
+     - 3 (3)
+     - M2 M3 M4 M5 M6 (M2 M3 M4 M6)
    * - ``iq_to_delay_memory``
      - 24
      - stage 0 input register (``sample_i``, ``sample_q``)
      - I/Q delay memory write data, stage 8
-     - 115 ± 29
-     - 109
+     - 110 ± 28
+     - 107
      - 7
-     - 10 (10)
+     - 13 (13)
      - M2 M3 M4 (M2 M3 M4)
    * - ``envelope_to_delay_memory``
      - 12
      - CORDIC envelope register, stage 7
      - I/Q delay memory write data, stage 8
-     - 60 ± 15
-     - 58
+     - 40 ± 10
+     - 38
      - 0
-     - 2 (2)
-     - M2 M3 M4 M5 M7 (M2 M3 M4)
+     - 5 (5)
+     - M2 M3 M4 M5 (M2 M3 M4)
    * - ``table_data_datapath``
      - 272
      - table SRAM read data, both sets
      - ``u_table_read`` corner selection
-     - 280 ± 70
-     - 170 \*
+     - 235 ± 59
+     - 231
      - 0
      - 0 (0)
-     - M2 M3 M4 M5 M6 (M2 M3 M4 M5 M6)
+     - M2 M3 M4 M5 M6 (M3 M4 M5 M6)
    * - ``table_data_engine``
      - 272
      - table SRAM read data, both sets
      - ``u_table_access`` read return
-     - 280 ± 70
-     - 213
+     - 235 ± 59
+     - 232
      - 0
-     - 3 (3)
-     - M2 M3 M4 M5 M6 (M2 M3 M4 M5 M6)
+     - 1 (1)
+     - M2 M3 M4 M5 M6 (M3 M4 M5 M6)
    * - ``table_write_in``
      - 90
      - ``mem_wr0_*``, ``mem_wr1_*`` pins, inner edge
      - write lane registers in ``u_table_access``
-     - 70 ± 18
-     - 63
+     - 140 ± 35
+     - 135
      - 0
-     - 1 (1)
-     - M2 M3 M4 M6 (M2 M3 M4)
+     - 7 (7)
+     - M2 M3 M4 M5 (M2 M3 M4)
    * - ``table_write_row``
      - 352
      - write and address multiplexers in ``u_table_access``
      - table SRAM row pins
      - 150 ± 38
-     - 61 \*
+     - 146
      - 0
-     - 1 (1)
-     - M2 M3 M4 M5 M6 (M2 M3 M4 M5)
+     - 2 (2)
+     - M2 M3 M4 M5 M6 (M3 M4 M5)
    * - ``engine_requests_in``
      - 15
      - ``mem_rd_*``, ``mem_cap_*``, ``mem_swap_req`` pins, inner edge
      - ``u_table_access``, ``u_capture_unit``, ``u_swap_control``
      - 210 ± 52
-     - 195
+     - 205
      - 0
-     - 2 (2)
-     - M2 M3 M4 M5 M6 (M2 M3 M4 M6)
+     - 5 (5)
+     - M2 M3 M4 M5 M6 (M3 M4 M6)
    * - ``engine_returns_out``
      - 71
      - read data, capture and swap registers
      - ``mem_rd_*``, ``mem_cap_*``, ``mem_swap_*``, ``mem_set_valid``, ``mem_active_set`` pins
-     - 195 ± 49
-     - 183
+     - 120 ± 30
+     - 116
      - 0
-     - 4 (4)
-     - M2 M3 M4 M6 (M2 M3 M4)
+     - 3 (3)
+     - M2 M3 M4 M6 (M3 M4 M6)
    * - ``read_return_select``
      - 4
      - read request and active set registers
      - read return selection registers in ``u_table_access``
-     - 120 ± 30
-     - 102
+     - 195 ± 49
+     - 194
      - 0
      - 4 (4)
-     - M2 M3 M4 (M2 M3 M4)
+     - M2 M3 M4 M5 M6 M7 (M2 M3 M4 M5 M6 M7)
    * - ``capture_write``
      - 64
      - ``u_capture_unit`` write data register
      - capture buffer write data
-     - 90 ± 22
-     - 80
+     - 140 ± 35
+     - 138
      - 0
-     - 2 (2)
+     - 10 (10)
      - M2 M3 M4 M5 M6 (M2 M3 M4 M5 M6)
    * - ``supply_delay``
      - 12
      - supply target register, stage 32
      - ``u_output_align`` supply register, stage 45
-     - 145 ± 36
-     - 136
+     - 120 ± 30
+     - 117
      - 12
      - 14 (14)
      - M2 M3 M4 (M2 M3 M4)
@@ -232,56 +231,56 @@ drive both the east pins and the capture ring.
      - 24
      - Farrow I/Q output registers, stage 32
      - ``u_complex_gain``, stage 42
-     - 110 ± 28
-     - 101
+     - 140 ± 35
+     - 138
      - 9
-     - 12 (12)
-     - M2 M3 M4 M6 (M1 M2 M3 M6 \*)
+     - 11 (11)
+     - M2 M3 M4 M6 (M2 M3 M4 M6)
    * - ``table_address``
      - 8
      - table index register, stage 33
      - bank address registers in ``u_table_read``
-     - 50 ± 12
-     - 47
+     - 90 ± 22
+     - 88
      - 0
-     - 1 (1)
-     - M2 M3 M4 (M2 M3)
+     - 2 (2)
+     - M2 M3 M4 (M4)
    * - ``table_position``
      - 16
      - table index register, stage 33
      - ``u_output_align`` position register, stage 45
-     - 100 ± 25
-     - 95
+     - 105 ± 26
+     - 104
      - 11
-     - 12 (12)
-     - M2 M3 M4 (M1 M2 M3 \*)
+     - 15 (15)
+     - M2 M3 M4 (M2 M3 M4)
    * - ``predistorted_iq``
      - 24
      - ``u_complex_gain`` output registers, stage 44
      - ``u_output_align`` I/Q register, stage 45
-     - 45 ± 11
-     - 42
+     - 75 ± 19
+     - 73
      - 0
      - 1 (1)
-     - M2 M3 M4 (M2 M4)
+     - M2 M3 M4 M6 (M2 M3 M4 M6)
    * - ``outputs``
      - 38
      - output registers in ``u_output_align``
      - ``out_*``, ``env_*`` pins, east edge
-     - 140 ± 35
-     - 115
+     - 130 ± 32
+     - 128
      - 0
      - 4 (4)
-     - M2 M3 M4 M6 (M2 M3 M4 M6)
+     - M2 M3 M4 M6 (M2 M4 M6)
    * - ``capture_reference``
      - 24
      - I/Q output registers
      - capture ring in ``u_capture_unit``
-     - 125 ± 31
-     - 105
+     - 90 ± 22
+     - 89
      - 0
      - 4 (4)
-     - M2 M3 M4 M6 (M2 M3 M4 M6)
+     - M2 M3 M4 M5 M6 (M2 M3 M4 M6)
 
 Top
 ---
@@ -301,7 +300,7 @@ the engine are planned because placement spread them past 60 um.
      - from
      - to
      - length, plan (um)
-     - length, placed (um)
+     - length, layout-1 (um)
      - stations
      - repeaters per bit
      - layers
@@ -310,7 +309,7 @@ the engine are planned because placement spread them past 60 um.
      - ``ch0_obs_*`` ports, south edge
      - ``u_chain0`` ``obs_*`` pins
      - 160 ± 40
-     - 159
+     - 153
      - 0
      - 1 (1)
      - M3 M4 M5 M7 (M5 M7)
@@ -322,7 +321,7 @@ the engine are planned because placement spread them past 60 um.
      - 110
      - 0
      - 1 (1)
-     - M3 M4 (M3 M4)
+     - M3 M4 (M2 M3 M4 \*)
    * - ``ch1_samples_out``
      - 25
      - ``u_chain1`` ``out_*`` pins
@@ -331,49 +330,49 @@ the engine are planned because placement spread them past 60 um.
      - 115
      - 0
      - 2 (2)
-     - M3 M4 M5 (M3 M4 M5)
+     - M3 M4 M5 (M2 M3 M4 M5 \*)
    * - ``ch1_supply_out``
      - 13
      - ``u_chain1`` ``env_*`` pins
      - ``ch1_env_*`` ports, north edge
      - 175 ± 44
-     - 175
+     - 246 \*
      - 0
-     - 1 (1)
-     - M3 M4 M5 (M3 M5)
+     - 1 (3)
+     - M3 M4 M5 (M3 M5 M7 \*)
    * - ``ch0_settings``
      - 71
      - chain 0 settings in ``u_regs``
      - ``u_chain0`` ``cfg_*`` pins
      - 90 ± 22
-     - 86
+     - 88
      - 0
      - 2 (2)
-     - M3 M4 M5 M7 (M3 M5)
+     - M3 M4 M5 M7 (M3 M5 M7)
    * - ``ch0_engine_requests``
      - 15
      - ``u_engine`` memory access and control
      - ``u_chain0`` ``mem_rd_*``, ``mem_cap_*``, ``mem_swap_req`` pins
      - 145 ± 36
-     - 144
+     - 175
      - 0
-     - 3 (3)
-     - M2 M3 M4 M5 (M2 M3 M5)
+     - 3 (2)
+     - M2 M3 M4 M5 (M2 M3 M4 M5)
    * - ``ch1_engine_requests``
      - 15
      - ``u_engine`` memory access and control
      - ``u_chain1`` ``mem_rd_*``, ``mem_cap_*``, ``mem_swap_req`` pins
      - 120 ± 30
-     - 115
+     - 146
      - 0
      - 2 (2)
-     - M2 M3 M4 M5 (M2 M4 M5)
+     - M2 M3 M4 M5 (M4 M5 M6 \*)
    * - ``ch0_table_write``
      - 45
      - ``u_engine`` point pass and memory access
      - ``u_chain0`` ``mem_wr*`` pins
      - 60 ± 15
-     - 59
+     - 51
      - 0
      - 0 (0)
      - M3 M5 (M3 M5)
@@ -382,25 +381,25 @@ the engine are planned because placement spread them past 60 um.
      - ``u_chain0`` ``mem_*`` outputs
      - ``u_engine``, ``u_regs``
      - 185 ± 46
-     - 182
+     - 196
      - 0
-     - 2 (2)
+     - 2 (3)
      - M2 M3 M4 M5 (M2 M3 M4 M5)
    * - ``ch1_engine_returns``
      - 71
      - ``u_chain1`` ``mem_*`` outputs
      - ``u_engine``, ``u_regs``
      - 120 ± 30
-     - 119
+     - 149
      - 0
-     - 1 (1)
-     - M2 M3 M4 M5 (M3 M4 M5)
+     - 1 (2)
+     - M2 M3 M4 M5 (M2 M3 M4 M5)
    * - ``ch0_scan_in``
      - 8
      - ``scan_in[7:0]`` ports, south edge
      - ``u_chain0`` ``scan_in`` pins
      - 170 ± 42
-     - 170
+     - 163
      - 0
      - 1 (1)
      - M4 M5 M7 (M4 M5 M7)
@@ -409,43 +408,43 @@ the engine are planned because placement spread them past 60 um.
      - ``scan_in[15:8]`` ports, south edge
      - ``u_chain1`` ``scan_in`` pins
      - 65 ± 16
-     - 60
+     - 76
      - 0
      - 1 (1)
-     - M3 M4 (M3 M4)
+     - M3 M4 (M2 M3 M4 M5 \*)
    * - ``ch0_scan_out``
      - 8
      - ``u_chain0`` ``scan_out`` pins
      - ``scan_out[7:0]`` ports, south edge
      - 180 ± 45
-     - 175
+     - 170
      - 0
      - 1 (1)
-     - M3 M4 M5 (M4 M5)
+     - M3 M4 M5 (M3 M4 M5 M7 \*)
    * - ``ch1_scan_out``
      - 8
      - ``u_chain1`` ``scan_out`` pins
      - ``scan_out[15:8]`` ports, south edge
      - 65 ± 16
-     - 62
+     - 71
      - 0
      - 1 (1)
-     - M3 M4 (M3 M4)
+     - M3 M4 (M2 M3 M4 \*)
    * - ``axi_memory_request``
      - 30
      - memory request registers in ``u_regs`` (``mem_req``, ``mem_write``, ``mem_wdata``, ``request_address``)
      - ``u_engine`` memory access
      - 245 ± 61
-     - 241
+     - 323 \*
      - 0
-     - 5 (5)
-     - M2 M3 M4 M5 M6 (M2 M3 M4 M6)
+     - 5 (6)
+     - M2 M3 M4 M5 M6 (M2 M3 M4)
    * - ``axi_memory_response``
      - 34
      - ``u_engine`` memory access (``mem_ack``, ``mem_rdata``, ``mem_resp``)
      - ``u_regs`` read data and response
      - 200 ± 50
-     - 197
+     - 189
      - 0
      - 3 (3)
      - M2 M3 M4 M5 M6 (M2 M4 M6)
@@ -454,7 +453,7 @@ the engine are planned because placement spread them past 60 um.
      - ``u_accumulator0`` x ring word
      - next word of the ring
      - 75 ± 19
-     - 74
+     - 73
      - 0
      - 2 (2)
      - M1 M2 M3 M4 (M1 M2 M3 M4)
@@ -463,19 +462,19 @@ the engine are planned because placement spread them past 60 um.
      - ``u_accumulator1`` pair register
      - supply and envelope index digit registers
      - 70 ± 18
-     - 65
+     - 99 \*
      - 0
-     - 1 (1)
-     - M2 M3 M4 (M2 M4)
+     - 1 (2)
+     - M2 M3 M4 (M4 M6 \*)
    * - ``points_d3``
      - 30
      - ``u_points`` d register
      - ``u_points`` d3 register
      - 75 ± 19
-     - 72
+     - 61
      - 0
      - 3 (3)
-     - M1 M2 M3 M4 (M2 M3)
+     - M1 M2 M3 M4 (M2 M3 M4)
 
 The input samples of both chains, chain 1's observation input, chain 0's
 supply target, chain 1's settings and chain 1's table write lane stay within

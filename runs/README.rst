@@ -63,3 +63,41 @@ run is the ``.rst`` file of its name.
      -
      - top die 338.04 x 169.02 um, 52.6%
      - both within -50 ps
+   * - ``route-1``
+     - global route of the partition at 53.93 um height
+     -
+     -
+     -
+     - 1,356 tracks after 25 iterations
+     -
+     - partition 70% of its core
+     - stopped; partition made 60.22 um high
+   * - ``verify-1``
+     - RTL coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - coverage 100%/99.9% (top), 100%/100% (partition); mutants 30/30,
+       19/20 and 29/30, 20/20
+   * - ``layout-1``
+     - partition to GDS, top to global route
+     - partition -53.4 (flow, from ``scan_en``); top +0.0 at global route
+     - partition -2,346
+     - repaired in the flow
+     - 0 at both levels
+     - partition 0 (router)
+     - partition 50,868 cells, 53% of its free core
+     - partition routed clean; top not detail-routed in the session
+   * - ``signoff-1``
+     - ``signoff run`` on the partition
+     - see record
+     - see record
+     - see record
+     -
+     - see record
+     -
+     - see record
+

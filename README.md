@@ -10,45 +10,55 @@ observation pairs and swaps them in on a slot boundary. An AXI4-Lite register
 file sets the chains up. The design has two levels: `etdfe_chain`, one chain
 with its ten SRAM macros, hardened once and placed twice, and `etdfe_top`.
 
-![etdfe_top after placement](doc/images/etdfe_top_placed.png)
+![etdfe_chain after routing](doc/images/etdfe_chain_final.png)
 
-*etdfe_top after global and detailed placement (run `place-1`): the two
-partitions (hatched, north R0 and south MX), the spine with the engine between
-them and the east column.*
+*The `etdfe_chain` partition after routing (run `layout-1`), 295.92 x
+60.22 um, cells only: the SRAM row along the inner (south) edge at the east
+end, the I/Q delay memory in the west third, the logic around them. Drawn by
+the flow's final report and scaled down.*
 
-**Status: not signed off.** The design is at its trial netlist: both levels
-are placed at 1.0 GHz; clock trees, routing and GDS come next. The open items
-are listed under "Open items" below and in `signoff/pending`.
+**Status: not signed off.** RTL freeze is declared, with the die outline of
+338.04 x 169.02 um (57,134 um2, derived in `doc/specification.rst`). The
+first full pass has taken the partition through scan, clock tree, routing,
+fill and GDS and through `signoff run` (run `signoff-1`), and the top through
+scan, clock tree and global routing (run `layout-1`). The top's detailed
+routing, GDS and its own sign-off run are the next work. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput, lower chain | 1000 samples per 1000 cycles | 1000 | `mutants-1`, bench `test=sustained` |
-| input to both outputs, either chain | at most 48 cycles | 48 (offset +3 or -3), 45 at offset 0 | `mutants-1`, bench `test=sustained` |
-| table index to interpolator | at most 6 cycles | 5 (by construction, asserted every cycle) | `mutants-1`, every bench run |
-| point pass, one chain | 1024 / LANES cycles | 1024 (LANES = 1) | `mutants-1`, bench `test=refit` |
-| refit after both captures | 256 + 2048 / LANES cycles | 2284 against 2304 (LANES = 1) | `mutants-1`, bench `test=refit` |
-| partition cells at synthesis | plan 21,000, limit 63,000 | 44,966 | `synth-1` |
-| top cells at synthesis | plan 8,000, limit 24,000 | **73,578 (over)** | `synth-1` |
-| setup slack at SS after placement, partition | at least -50 ps at this stage | -11.5 ps | `place-1` |
-| setup slack at SS after placement, top | at least -50 ps at this stage | -20.7 ps (TNS -424 ps) | `place-1` |
-| die outline | about 2:1 at 53% | 338.04 x 169.02 um, 52.6% | `place-1` |
-| SLVT share of cells | at most 32% | 0.03% (partition), 0% (top) | `place-1` |
-| clock insertion delay | 350 ps, 420 ps through the divider | not measured yet (no tree) | |
-| static IR drop | 2.5% top, 0.5% partition | not measured yet (no routing) | |
-| DRC, LVS, antennas | clean | not run yet (no routing) | |
+| sustained throughput, lower chain | 1000 samples per 1000 cycles | 1000 | `verify-1`, bench `test=sustained` |
+| input to both outputs, either chain | at most 48 cycles | 48 (offset +3 or -3), 45 at offset 0 | `verify-1`, bench `test=sustained` |
+| table index to interpolator | at most 6 cycles | 5 (by construction, asserted every cycle) | `verify-1`, every bench run |
+| point pass, one chain | 1024 / LANES cycles | 1024 (LANES = 1) | `verify-1`, bench `test=refit` |
+| refit after both captures | 256 + 2048 / LANES cycles | 2284 against 2304 (LANES = 1) | `verify-1`, bench `test=refit` |
+| RTL coverage, lines and branches | at least 90% | top 100% and 99.9%, partition 100% and 100% | `verify-1` |
+| partition cells at synthesis | plan 21,000, limit 63,000 | 45,685 | `layout-1` |
+| top cells at synthesis | plan 8,000, limit 24,000 | **71,463 (over)** | `layout-1` |
+| die outline | about 2:1 at 53% | 338.04 x 169.02 um, 53.05% | `layout-1` |
+| partition setup at SS, func | met | **-34.4 ps, 18 endpoints** | `signoff-1` |
+| partition hold at FF | met | **-14.8 ps, 52 endpoints** | `signoff-1` |
+| top setup at SS after global routing | met | +0.01 ps (flow's own figure) | `layout-1` |
+| clock insertion delay | 350 ps, 420 ps through the divider | **404.5 ps inside the partition alone** | `layout-1` |
+| port-register skew, partition | at most 50 ps | **107 ps at SS** | `signoff-1` |
+| SLVT share of cells | at most 32% | 0.37% (partition) | `layout-1` |
+| static IR drop, partition | 0.5% (of the 3%) | see `signoff-1` | `signoff-1` |
+| static IR drop, top | 2.5% | not run (top not routed) | |
+| DRC, LVS, antennas, partition | clean | see `signoff-1` | `signoff-1` |
+| scan chains | at most about 800 flops | partition 8 x 657 or 658, top 15 x 653 or 654 and 1 x 425 | `layout-1` |
 
 ## Repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, bus plan |
 | `model/` | bit-exact reference model in Python, its tests and the case generator |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | testbench, four-state reset bench, simulation models of the macros and kit cells |
-| `tests/cases/` | testbench cases written by `model/gen_cases.py` |
-| `flow/` | constraints, OpenROAD-flow-scripts configuration and hooks for both levels |
+| `tb/` | top and partition testbenches, four-state reset bench, simulation models of the macros and kit cells |
+| `tests/cases/` | testbench cases written by `model/gen_cases.py`, and the bad inputs of the own checks |
+| `flow/` | constraints, OpenROAD-flow-scripts configuration and hooks for both levels (scan, clock trunk and balance, power grids), the bus plan's data |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `scripts/` | the project's own checks and CI steps |
 | `runs/` | run table and records |
@@ -56,41 +66,68 @@ are listed under "Open items" below and in `signoff/pending`.
 ## Building and testing
 
 Required tools, all installed on the build machine and used where they lie:
-`signoff` (the project's sign-off command), OpenROAD-flow-scripts with the
-ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus
-Verilog 13, Python 3.11 with NumPy and pytest, and KLayout's Python module
-for pictures. `build/` holds every result and is never committed.
+`signoff` (the project's sign-off command; only its SIGNOFF PASS counts as
+signed off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, OpenSTA,
+Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout with its
+Python module, ImageMagick for scaling pictures, and Python 3.11 with NumPy
+and pytest. `build/` holds every result and is never committed.
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
 
 It runs the model's tests, the four-state reset check, `signoff run --only
-lock,design,bench,mutants` at both levels, the flow of `etdfe_chain` through
-placement with its early sign-off and floorplan check, and the top's synthesis
-with its early sign-off. The last line counts the steps that passed and
-failed.
+lock,design,bench,mutants` and `--only coverage` at both levels, the flow of
+`etdfe_chain` through placement with its early sign-off and the floorplan
+and scan check, and the top's synthesis with its early sign-off. The last
+line counts the steps that passed and failed.
 
-Other targets: `make model-test`, `make bench`, `make four-state`,
-`make chain-synth`, `make chain-place`, `make chain-views`, `make top-synth`,
-`make top-place`, `make chain-check`, `make top-check`, and `make cases` to
-regenerate the test cases. Each flow stage keeps its database under
-`build/flow/LEVEL/` and runs again only when the content of its inputs
-changes.
+`make signoff` rebuilds both levels from the checkout to GDS, runs `signoff
+run` on the partition and then on the top, and then the project's own
+checks. It takes hours and runs outside CI. The own checks cover what the
+command does not measure, and each has a bad input on which it is seen to
+fail:
+
+| check | target | bad input |
+|---|---|---|
+| flat timing across both levels, both modes, SS and FF | `make flat-timing` | `make measure-cases` |
+| clock insertion from `core_clk` and to `s_axi_aclk`, skew at port groups | `make clock-insertion` | `make measure-cases` |
+| utilization per level and of the die, SLVT share | `make utilization` | `make measure-cases` |
+| scan shift through every chain of the final netlists | `make scan-shift-chain`, `make scan-shift-top` | `make scan-shift-bad` |
+| four-state reset, no unknown control output | `make four-state` | its record in `runs/` |
+| bus plan against the routed databases | `make bus-plan` | `make bus-plan-bad` |
+| floorplan, pins, macros, supplies and scan chains of a placed level | `make chain-check`, `make top-check` | its record in `runs/` |
+
+Flow targets, each keeping its database under `build/flow/LEVEL/` and running
+again only when the content of its inputs changes: `chain-synth`,
+`chain-floorplan`, `chain-place`, `chain-cts`, `chain-grt`, `chain-route`,
+`chain-final`, `chain-views`, and the same for `top` (without views).
+`make handoff` writes the top's hand-off views into `build/handoff/`, and
+`make top-power-sources` the bump feed points for the top's drop analysis.
+`make cases` regenerates the test cases.
+
+## RTL freeze
+
+The RTL is frozen. A later change of the RTL needs a reason from a report, a
+review or a failing test. The die outline is fixed with it at
+338.04 x 169.02 um, with a core of 335.88 x 166.86 um.
 
 ## Open items
 
-- The top level is three times its size limit at synthesis (73,578 cells
+- The top level is three times its size limit at synthesis (71,463 cells
   against 24,000; plan 8,000). The engine's float solver, point pass and sums
   take about 65,000 cells. Cutting it is an architecture change of the engine
   and goes through the design review first.
-- No clock tree, routing, GDS, scan stitching, coverage run, equivalence,
-  crossing, power or IR-drop run yet. `signoff/pending` lists every check a
-  whole sign-off run would fail at this stage, with its figure or cause.
-- Mutant survivors still owed better tests are listed in
-  `runs/mutants-1.rst`.
-- RTL freeze has not been declared; the die outline above is the first
-  synthesis's.
+- The top has not been detail-routed yet, so it has no GDS and no sign-off
+  run, and neither have flat timing, insertion delay across the levels, the
+  top's IR drop, the hand-off views and the top's bus plan figures.
+- The partition's own clock tree reaches 404.5 ps, already over the 350 ps
+  that the whole path from the top's port may take. The trunk adds about
+  200 ps. Both levels' trees need fewer, faster levels.
+- The partition misses setup by 34 ps, hold at FF by 15 ps, the port skew by
+  57 ps and slew at 177 pins; the next work is repair after routing and an
+  ECO stage on the routed database.
+- `signoff/pending` lists every check that fails, with its figure or cause.
 
 `runs/` holds the run table and a record of each run behind the figures
 above.
