@@ -3,8 +3,8 @@ signoff-1: first whole sign-off run of the partition
 
 ``signoff run signoff/etdfe_chain.toml -j 4 --record`` on the routed
 partition of ``layout-1`` (``build/flow/chain/final.odb``, ``final.gds``),
-both modes at SS, TT and FF. The run was still in its gate simulation,
-mutants, RTL comparison, DRC and macro checks when this pass landed, so
+both modes at SS, TT and FF. The run was still in its mutants, RTL
+comparison and DRC when this pass landed, so
 those rows stay open in ``signoff/pending`` and this record lists what had
 finished. Every failure of a finished check is in ``signoff/pending`` with
 its figure.
@@ -24,6 +24,9 @@ its figure.
    * - crossings, sdc, constrained, exceptions, corners, parasitics
      - pass
      - one set of RC rules serves SS and FF
+   * - gatesim, macros
+     - pass
+     - the bench on the final netlist, the SRAMs' LEF, Liberty and models
    * - placement, grid, antenna, routing, lvs
      - pass
      - the kit has no antenna rules and no LVS deck: the GDS's metal and
@@ -51,7 +54,7 @@ its figure.
    * - ir
      - fail
      - 0.689% on VDD against 0.5%
-   * - gatesim, rtl, mutants, drc, macros, record
+   * - rtl, mutants, drc, record
      - not finished at landing
      -
 
