@@ -3,6 +3,8 @@
 # last line counts them, so one failure does not hide the rest.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+# Sign-off refuses an output folder that holds files it did not write
+rm -rf build/signoff/ci-*
 mkdir -p build/ci
 
 passed=0
