@@ -93,11 +93,12 @@ run is the ``.rst`` file of its name.
      - partition routed clean; top not detail-routed in the session
    * - ``signoff-1``
      - ``signoff run`` on the partition
-     - see record
-     - see record
-     - see record
+     - -34.4 (SS, func)
+     - -480
+     - -14.8 (FF)
      -
-     - see record
-     -
-     - see record
+     - pass (42 of 210 windows)
+     - 7,011 um2 of cells, 17,053 um2 core
+     - equivalence, LVS, DRC, gate simulation pass; slack, slew, skew and
+       drop open
 

@@ -3,11 +3,11 @@ signoff-1: first whole sign-off run of the partition
 
 ``signoff run signoff/etdfe_chain.toml -j 4 --record`` on the routed
 partition of ``layout-1`` (``build/flow/chain/final.odb``, ``final.gds``),
-both modes at SS, TT and FF. The run was still in its mutants, RTL
-comparison and DRC when this pass landed, so
-those rows stay open in ``signoff/pending`` and this record lists what had
-finished. Every failure of a finished check is in ``signoff/pending`` with
-its figure.
+both modes at SS, TT and FF. It ended with SIGNOFF FAIL, because it ran
+with the pending list of before this pass, whose rows for the checks that
+now pass had nothing left to cover. Those rows are removed, and every real
+failure is in ``signoff/pending`` with its figure. The run wrote
+``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +24,16 @@ its figure.
    * - crossings, sdc, constrained, exceptions, corners, parasitics
      - pass
      - one set of RC rules serves SS and FF
-   * - gatesim, macros
+   * - gatesim, macros, rtl, mutants
      - pass
-     - the bench on the final netlist, the SRAMs' LEF, Liberty and models
+     - the bench on the final netlist, the SRAMs' LEF, Liberty and models,
+       the final netlist against the RTL (with ``scan_en`` = 0), mutants at
+       93.3% by the design's own bench alone
+   * - drc
+     - pass
+     - the deck ran on 42 of the die's 210 windows, and 46,178 markers in 16
+       rules that stock blocks break too are not judged; the SRAMs have no
+       layout and are taken as their LEF pins
    * - placement, grid, antenna, routing, lvs
      - pass
      - the kit has no antenna rules and no LVS deck: the GDS's metal and
@@ -54,9 +61,6 @@ its figure.
    * - ir
      - fail
      - 0.689% on VDD against 0.5%
-   * - rtl, mutants, drc, record
-     - not finished at landing
-     -
 
 The tool's own lines::
 
@@ -79,5 +83,8 @@ an ECO stage on the routed database, which the flow does not have yet. The
 drop of 0.69% is above the partition's 0.5% share at a clock leaf in the
 middle of the logic, between M5 straps.
 
-Run time: the checks that finished took 65 minutes at ``-j 4`` on a machine
-that was also routing the top; DRC and the gate simulation take the most.
+Run time: 84 minutes at ``-j 4`` on a machine that was also routing the top;
+mutants, the RTL comparison, DRC and the gate simulation take the most.
+Figures recorded: 45,675 cells at synthesis, 7,011 um2 of cells, 259 mm of
+wire, 66.3 mW in the sustained workload (SRAMs by the specification's
+assumption), setup slack -34.4 ps.

@@ -44,9 +44,9 @@ routing, GDS and its own sign-off run are the next work. Every miss stands in
 | clock insertion delay | 350 ps, 420 ps through the divider | **404.5 ps inside the partition alone** | `layout-1` |
 | port-register skew, partition | at most 50 ps | **107 ps at SS** | `signoff-1` |
 | SLVT share of cells | at most 32% | 0.37% (partition) | `layout-1` |
-| static IR drop, partition | 0.5% (of the 3%) | see `signoff-1` | `signoff-1` |
+| static IR drop, partition | 0.5% (of the 3%) | **0.689%** | `signoff-1` |
 | static IR drop, top | 2.5% | not run (top not routed) | |
-| DRC, LVS, antennas, partition | clean | see `signoff-1` | `signoff-1` |
+| DRC, LVS, antennas, partition | clean | pass (DRC on 42 of 210 windows, LVS by trace; the kit has no antenna rules) | `signoff-1` |
 | scan chains | at most about 800 flops | partition 8 x 657 or 658, top 15 x 653 or 654 and 1 x 425 | `layout-1` |
 
 ## Repository
