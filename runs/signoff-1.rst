@@ -88,3 +88,15 @@ mutants, the RTL comparison, DRC and the gate simulation take the most.
 Figures recorded: 45,675 cells at synthesis, 7,011 um2 of cells, 259 mm of
 wire, 66.3 mW in the sustained workload (SRAMs by the specification's
 assumption), setup slack -34.4 ps.
+
+The project's scan shift simulation (``make scan-shift-chain``) on the
+routed partition's netlist, with its clock tree and hold buffers, shifts
+through all 8 chains (657 or 658 flops each, with the expected inversion
+parity) in 698 cycles::
+
+  scan shift chain: 8 of 8 chains pass, 71 s
+  SCAN SHIFT PASS chain
+
+Flat timing, insertion across the levels and the top's scan shift wait for
+the top's routed database.
+

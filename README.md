@@ -47,7 +47,7 @@ routing, GDS and its own sign-off run are the next work. Every miss stands in
 | static IR drop, partition | 0.5% (of the 3%) | **0.689%** | `signoff-1` |
 | static IR drop, top | 2.5% | not run (top not routed) | |
 | DRC, LVS, antennas, partition | clean | pass (DRC on 42 of 210 windows, LVS by trace; the kit has no antenna rules) | `signoff-1` |
-| scan chains | at most about 800 flops | partition 8 x 657 or 658, top 15 x 653 or 654 and 1 x 425 | `layout-1` |
+| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658, all shift in the routed netlist; top 15 x 653 or 654 and 1 x 425 | `layout-1`, `signoff-1` |
 
 ## Repository
 
