@@ -81,3 +81,70 @@ $clock_pin disconnect
 $clock_pin connect $tree_start
 estimate_parasitics -placement
 puts "Clock balance: [[lindex $divider 0] getName] clocked from [$tree_start getName]"
+
+# The forwarded AXI clock leaves the clock tree at one of its leaves, ahead of
+# the clock gates and the registers behind them. The AXI ports' budgets count
+# from the clock at this port, so delay buffers go in ahead of it until it
+# arrives with the mean of the registers on axi_clk at SS. The inputs' hold
+# then needs no delay for the tree's depth, and the outputs' setup loses none.
+proc axi_register_mean {} {
+  set found [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $found axi_clk]} {
+    error "clock_balance: no register on axi_clk"
+  }
+  set sum 0.0
+  set count 0
+  dict for {pin corners} [dict get $found axi_clk] {
+    set sum [expr {$sum + [dict get $corners slow]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# At the output of the port's buffer, where axi_clk itself still arrives
+proc axi_port_arrival {port_buffer} {
+  set pin [get_pins [$port_buffer getName]/Y]
+  set vertex [lindex [$pin vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $times axi_clk slow]} {
+    error "clock_balance: axi_clk does not reach [$port_buffer getName]/Y ($times)"
+  }
+  return [dict get $times axi_clk slow]
+}
+
+# The port's own buffer from buffer_ports takes the delay ahead of its input,
+# because the timer follows instance pins but not a port moved between nets
+set axi_port [$block findBTerm s_axi_aclk]
+set port_buffer ""
+foreach iterm [[$axi_port getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set port_buffer [$iterm getInst]
+  }
+}
+if {$port_buffer eq "" || [$port_buffer findITerm A] eq "NULL"} {
+  error "clock_balance: s_axi_aclk is not driven by a buffer"
+}
+set port_input [$port_buffer findITerm A]
+lassign [$port_buffer getLocation] buffer_x buffer_y
+set axi_mean [axi_register_mean]
+set axi_arrival [axi_port_arrival $port_buffer]
+set start_arrival $axi_arrival
+set axi_added 0
+while {$axi_arrival < $axi_mean - 5e-12 && $axi_added < $::env(BALANCE_BUFFER_LIMIT)} {
+  incr axi_added
+  set net [$port_input getNet]
+  set buffer [odb::dbInst_create $block $master axi_clock_delay_$axi_added]
+  $buffer setLocation [expr {$buffer_x - $axi_added * 1000}] $buffer_y
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block axi_clock_delay_$axi_added]
+  $out setSigType CLOCK
+  $port_input disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $port_input connect $out
+  estimate_parasitics -placement
+  set axi_mean [axi_register_mean]
+  set axi_arrival [axi_port_arrival $port_buffer]
+}
+puts [format "Clock balance: s_axi_aclk port from %.0f to %.0f ps after %d delay buffers, registers on axi_clk at %.0f ps" \
+  [expr {$start_arrival * 1e12}] [expr {$axi_arrival * 1e12}] $axi_added [expr {$axi_mean * 1e12}]]
