@@ -82,11 +82,12 @@ $clock_pin connect $tree_start
 estimate_parasitics -placement
 puts "Clock balance: [[lindex $divider 0] getName] clocked from [$tree_start getName]"
 
-# The forwarded AXI clock leaves the clock tree at one of its leaves, ahead of
-# the clock gates and the registers behind them. The AXI ports' budgets count
-# from the clock at this port, so delay buffers go in ahead of it until it
-# arrives with the mean of the registers on axi_clk at SS. The inputs' hold
-# then needs no delay for the tree's depth, and the outputs' setup loses none.
+# Registers on axi_clk clocked together with the top's registers on core_clk
+# The divider, the clock mux and the AXI tree together are shallower than the
+# core tree behind its delay buffers, so the AXI registers led the core
+# registers and every path between the two clocks needed hold delay. Delay
+# buffers go in at the mux output until the AXI registers' mean arrival at SS
+# meets the core registers'.
 proc axi_register_mean {} {
   set found [::clock_arrival::latencies [::clock_arrival::macros]]
   if {![dict exists $found axi_clk]} {
@@ -100,6 +101,41 @@ proc axi_register_mean {} {
   }
   return [expr {$sum / $count}]
 }
+
+set mux_output [[$block findInst u_clock_mux/u_mux] findITerm Y]
+set mux_net [$mux_output getNet]
+lassign [[$mux_output getInst] getLocation] mux_x mux_y
+set core_mean [top_register_mean]
+set axi_mean [axi_register_mean]
+set start_mean $axi_mean
+set tree_added 0
+while {$axi_mean < $core_mean - 5e-12 && $tree_added < $::env(BALANCE_BUFFER_LIMIT)} {
+  incr tree_added
+  set buffer [odb::dbInst_create $block $master axi_tree_delay_$tree_added]
+  $buffer setLocation [expr {$mux_x + $tree_added * 1000}] $mux_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block axi_tree_delay_$tree_added]
+  $net setSigType CLOCK
+  foreach iterm [$mux_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $mux_net
+  [$buffer findITerm Y] connect $net
+  set mux_net $net
+  estimate_parasitics -placement
+  set core_mean [top_register_mean]
+  set axi_mean [axi_register_mean]
+}
+puts [format "Clock balance: registers on axi_clk from %.0f to %.0f ps after %d delay buffers, core registers at %.0f ps" \
+  [expr {$start_mean * 1e12}] [expr {$axi_mean * 1e12}] $tree_added [expr {$core_mean * 1e12}]]
+
+# The forwarded AXI clock leaves the clock tree at one of its leaves, ahead of
+# the clock gates and the registers behind them. The AXI ports' budgets count
+# from the clock at this port, so delay buffers go in ahead of it until it
+# arrives with the mean of the registers on axi_clk at SS. The inputs' hold
+# then needs no delay for the tree's depth, and the outputs' setup loses none.
 
 # At the output of the port's buffer, where axi_clk itself still arrives
 proc axi_port_arrival {port_buffer} {
