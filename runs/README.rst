@@ -102,3 +102,12 @@ run is the ``.rst`` file of its name.
      - equivalence, LVS, DRC, gate simulation pass; slack, slew, skew and
        drop open
 
+   * - ``layout-2``
+     - top to global route on the routed partition's views
+     - top +0.09 (flow, global route)
+     -
+     - flow's hold figures on the AXI clocks not sign-off's
+     - 0 (top)
+     -
+     - 3,451 + 2,306 hold buffers (10,375 + 597 in ``layout-1``)
+     - AXI tree balanced against the core tree; insertion about 550 ps

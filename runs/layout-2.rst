@@ -1,0 +1,68 @@
+layout-2: the top on the routed partition's views
+=================================================
+
+``make top-final`` at 8 threads, from the top's synthesis to GDS, on the
+timing views, abstract and GDS that ``make chain-views`` wrote from the routed
+partition of ``layout-1``. The partition itself was not run again. The clock
+tree stage ran twice: the first try was stopped during its hold repair, and
+the cause is the first finding below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result (``logs/``, ``reports/``)
+     - time
+   * - synthesis
+     - the frozen RTL again, because the top's SDC had changed since
+       ``layout-1``
+     - 5 min
+   * - floorplan, placement
+     - scan stitched as in ``layout-1``: 15 chains of 653 or 654 flops on
+       ``core_clk`` and one of 425 on the AXI clock
+     - 14 min
+   * - clock tree
+     - trunk of 5 BUFx12 along the spine; 4 delay buffers ahead of the top's
+       tree, top registers at 524 ps against the partitions' 505 ps; 8 delay
+       buffers at the clock mux, AXI registers from 390 to 554 ps against
+       the core registers' 547 ps; 1 delay buffer ahead of the
+       ``s_axi_aclk`` port, from 528 to 554 ps (all at SS, placement
+       parasitics); setup +0.13 ps after repair; 3,451 hold buffers
+     - 59 min
+   * - global route
+     - no overflow after 12 extra iterations, 634 mm of wire; setup
+       +0.09 ps after repair; 2,306 more hold buffers
+     - 53 min
+   * - detailed route
+     - not finished at this commit
+     -
+
+Findings
+--------
+
+The AXI registers led the core registers. The routed partition's views put
+its registers 49 ps later than the clock-tree views of ``layout-1`` did
+(505 against 456 ps), so the top's own tree took four delay buffers instead
+of two. The registers on ``axi_clk``, behind the divider, the clock mux and a
+tree of their own, stayed at 390 ps, and every path between the two clocks
+needed about 130 ps of hold delay: the first try's hold repair started at
+-257 ps. ``flow/top/clock_balance.tcl`` now delays the AXI tree at the mux
+output until its registers meet the core registers, and the hold buffers
+after the tree fell from 10,375 in ``layout-1`` to 3,451.
+
+The flow's hold figures on the AXI clocks are not sign-off's. With the slow
+and the fast corner loaded in one session, OpenSTA gives a generated clock
+the slow corner's latency up to its source at the fast corner too. The flow
+reported -270 ps of hold at ``s_axi_rvalid`` after the tree, which repair
+could not mend, and the same database timed with the fast corner alone, as
+sign-off times it, gave +100.6 ps on that path. Its worst hold at FF was
+-35.8 ps, from ``scan_in[24]`` to a scan input 41 ps behind the register that
+the scan ports' budget counts from. The flow's hold repair therefore adds
+delay on paths that are met and leaves paths launched by ``axi_clk``
+under-repaired. Sign-off's figures at each corner decide.
+
+Insertion delay is far over the 350 ps that the specification allows from
+``core_clk`` to every register. The partition's registers are at 505 ps,
+made of the trunk to its pin and the partition's own tree (210.6 to 369.1 ps
+in its views), and the top's tree, balanced to them, adds the delay buffers
+above to a tree of up to twelve levels.
