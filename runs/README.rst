@@ -111,3 +111,13 @@ run is the ``.rst`` file of its name.
      -
      - 3,451 + 2,306 hold buffers (10,375 + 597 in ``layout-1``)
      - AXI tree balanced against the core tree; insertion about 550 ps
+   * - ``clock-1``
+     - clock tree of the partition, placement copies; trunk in memory
+     -
+     -
+     -
+     -
+     -
+     - 348 clock cells against 842
+     - partition tree 178 to 234 ps, 0 skew and slew misses (global-route
+       parasitics); trunk 129 ps with two SLVT BUFx16f
