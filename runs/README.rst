@@ -103,7 +103,8 @@ run is the ``.rst`` file of its name.
        drop open
 
    * - ``layout-2``
-     - top to global route on the routed partition's views
+     - top to global route on the routed partition's views, detailed
+       route started
      - top +0.09 (flow, global route)
      -
      - flow's hold figures on the AXI clocks not sign-off's

@@ -34,8 +34,9 @@ the cause is the first finding below.
        +0.09 ps after repair; 2,306 more hold buffers
      - 53 min
    * - detailed route
-     - not finished at this commit
-     -
+     - 29,147 violations after the first iteration, 24.5 GB; not finished
+       at this commit
+     - 85 min for the first iteration
 
 Findings
 --------
@@ -66,3 +67,10 @@ Insertion delay is far over the 350 ps that the specification allows from
 made of the trunk to its pin and the partition's own tree (210.6 to 369.1 ps
 in its views), and the top's tree, balanced to them, adds the delay buffers
 above to a tree of up to twelve levels.
+
+Detailed routing is the top's slowest stage. Its first iteration took 85
+minutes and left 29,147 violations, against 23 minutes and 15,080 for the
+partition in ``layout-1``. The partitions' abstracts block M1 to M7 over
+their whole area, so every signal of the top's 87,000 instances routes in
+the 46 um spine and the 40 um east column, where global routing used up to
+half of M2 and M3.

@@ -20,10 +20,11 @@ the flow's final report and scaled down.*
 **Status: not signed off.** RTL freeze is declared, with the die outline of
 338.04 x 169.02 um (57,134 um2, derived in `doc/specification.rst`). The
 first full pass has taken the partition through scan, clock tree, routing,
-fill and GDS and through `signoff run` (run `signoff-1`), and the top through
-scan, clock tree and global routing (run `layout-1`). The top's detailed
-routing, GDS and its own sign-off run are the next work. Every miss stands in
-`signoff/pending` with its figure and cause.
+fill and GDS and through `signoff run` (run `signoff-1`). The top was built
+again on the routed partition's views through scan, clock tree and global
+routing (run `layout-2`), and its detailed routing is the next work, followed
+by its GDS and its own sign-off run. Every miss stands in `signoff/pending`
+with its figure and cause.
 
 ## Targets and results
 
@@ -40,8 +41,8 @@ routing, GDS and its own sign-off run are the next work. Every miss stands in
 | die outline | about 2:1 at 53% | 338.04 x 169.02 um, 53.05% | `layout-1` |
 | partition setup at SS, func | met | **-34.4 ps, 18 endpoints** | `signoff-1` |
 | partition hold at FF | met | **-14.8 ps, 52 endpoints** | `signoff-1` |
-| top setup at SS after global routing | met | +0.01 ps (flow's own figure) | `layout-1` |
-| clock insertion delay | 350 ps, 420 ps through the divider | **404.5 ps inside the partition alone** | `layout-1` |
+| top setup at SS after global routing | met | +0.09 ps (flow's own figure) | `layout-2` |
+| clock insertion delay | 350 ps, 420 ps through the divider | **404.5 ps inside the partition alone; top registers at 524 ps, AXI registers at 554 ps (placement parasitics)** | `layout-1`, `layout-2` |
 | port-register skew, partition | at most 50 ps | **107 ps at SS** | `signoff-1` |
 | SLVT share of cells | at most 32% | 0.37% (partition) | `layout-1` |
 | static IR drop, partition | 0.5% (of the 3%) | **0.689%** | `signoff-1` |
@@ -118,15 +119,25 @@ review or a failing test. The die outline is fixed with it at
   against 24,000; plan 8,000). The engine's float solver, point pass and sums
   take about 65,000 cells. Cutting it is an architecture change of the engine
   and goes through the design review first.
-- The top has not been detail-routed yet, so it has no GDS and no sign-off
-  run, and neither have flat timing, insertion delay across the levels, the
-  top's IR drop, the hand-off views and the top's bus plan figures.
-- The partition's own clock tree reaches 404.5 ps, already over the 350 ps
-  that the whole path from the top's port may take. The trunk adds about
-  200 ps. Both levels' trees need fewer, faster levels.
+- The top's detailed routing has not finished. Its first iteration took
+  85 minutes at 8 threads and left 29,147 violations, against the
+  partition's 23 minutes and 15,080. The partitions' abstracts block M1 to
+  M7 over their whole area, so the top's 87,000 instances route only in the
+  spine and the east column. Until it ends, the top has no GDS and no
+  sign-off run, and neither have flat timing, insertion delay across the
+  levels, the top's IR drop, the hand-off views, the top's scan shift and
+  its bus plan figures.
+- Insertion delay is far over the 350 ps allowed. Run `clock-1` found the
+  causes in the partition's tree and a tree of 178 to 234 ps with no skew
+  or slew misses at global route, and a trunk of two SLVT BUFx16f at
+  129 ps. The top's own tree needs the same work. Both levels then route
+  again.
+- With both corners loaded, the flow gives the generated AXI clocks the slow
+  corner's latency at the fast corner too, so its hold repair on them is
+  not sign-off's (run `layout-2`).
 - The partition misses setup by 34 ps, hold at FF by 15 ps, the port skew by
-  57 ps and slew at 177 pins; the next work is repair after routing and an
-  ECO stage on the routed database.
+  57 ps and slew at 177 pins; repair after routing and an ECO stage on the
+  routed database are the next work.
 - `signoff/pending` lists every check that fails, with its figure or cause.
 
 `runs/` holds the run table and a record of each run behind the figures
