@@ -74,3 +74,18 @@ partition in ``layout-1``. The partitions' abstracts block M1 to M7 over
 their whole area, so every signal of the top's 87,000 instances routes in
 the 46 um spine and the 40 um east column, where global routing used up to
 half of M2 and M3.
+
+Scan shift on the top's global-route netlist
+--------------------------------------------
+
+``scripts/scan_shift.py --level top`` on a netlist written from the top's
+global-route database with the routed partition's final netlist: all 32
+chains at the top's ports shift, 16 of them through the partitions (657 or
+658 flops), 15 of 653 or 654 flops on ``core_clk`` and one of 425 on the
+AXI clock; 20,753 scan flops in 188,933 cells, 698 shift cycles, 234 s.
+
+The first try did not compile. The clock trunk and balance scripts name each
+new net after its buffer, which the database allows and a Verilog module does
+not, and Icarus rejected 18 such names. The top's final stage now gives those
+nets a suffix before it writes the database and the netlist
+(``flow/top/final_rc.tcl``), and the netlist above was written the same way.

@@ -48,7 +48,7 @@ with its figure and cause.
 | static IR drop, partition | 0.5% (of the 3%) | **0.689%** | `signoff-1` |
 | static IR drop, top | 2.5% | not run (top not routed) | |
 | DRC, LVS, antennas, partition | clean | pass (DRC on 42 of 210 windows, LVS by trace; the kit has no antenna rules) | `signoff-1` |
-| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658, all shift in the routed netlist; top 15 x 653 or 654 and 1 x 425 | `layout-1`, `signoff-1` |
+| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658, all shift in the routed netlist; top 15 x 653 or 654 and 1 x 425, all 32 chains at the top's ports shift in its global-route netlist | `layout-1`, `signoff-1`, `layout-2` |
 
 ## Repository
 
