@@ -89,3 +89,18 @@ new net after its buffer, which the database allows and a Verilog module does
 not, and Icarus rejected 18 such names. The top's final stage now gives those
 nets a suffix before it writes the database and the netlist
 (``flow/top/final_rc.tcl``), and the netlist above was written the same way.
+
+Utilization after global routing
+--------------------------------
+
+``scripts/utilization.py`` on the top's global-route database and the routed
+partition::
+
+  utilization: top cells 87177 cell_area_um2 11614.3 core_area_um2 56044.9 macros 2 macro_area_um2 35638.2 physical_area_um2 74.2 utilization_pct 56.91
+  utilization: die cells 188913 cell_area_um2 25635.8 srams 20 sram_area_um2 7873.6 core_area_um2 56044.9 utilization_pct 59.79
+  utilization: top slvt_cells 1142 of 87177 slvt_pct 1.31 limit_pct 32
+  utilization: die slvt_cells 1518 of 188913 slvt_pct 0.80 limit_pct 32
+
+The top's own cells grew from 9,429 um2 at synthesis to 11,614 um2 (scan,
+the tree, repair and 5,757 hold buffers), and the die is at 59.8% against
+the 53% it was sized for.
