@@ -34,9 +34,9 @@ the cause is the first finding below.
        +0.09 ps after repair; 2,306 more hold buffers
      - 53 min
    * - detailed route
-     - 29,147 violations after the first iteration, 24.5 GB; not finished
-       at this commit
-     - 85 min for the first iteration
+     - 29,147 violations after the first iteration and 5,832 after the
+       second, 31.3 GB at peak; not finished at this commit
+     - 85 and 127 min for the first two iterations
 
 Findings
 --------
@@ -70,7 +70,8 @@ above to a tree of up to twelve levels.
 
 Detailed routing is the top's slowest stage. Its first iteration took 85
 minutes and left 29,147 violations, against 23 minutes and 15,080 for the
-partition in ``layout-1``. The partitions' abstracts block M1 to M7 over
+partition in ``layout-1``. The second took 127 minutes, part of it beside a
+CI run, and left 5,832. The partitions' abstracts block M1 to M7 over
 their whole area, so every signal of the top's 87,000 instances routes in
 the 46 um spine and the 40 um east column, where global routing used up to
 half of M2 and M3.

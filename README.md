@@ -121,7 +121,8 @@ review or a failing test. The die outline is fixed with it at
   and goes through the design review first.
 - The top's detailed routing has not finished. Its first iteration took
   85 minutes at 8 threads and left 29,147 violations, against the
-  partition's 23 minutes and 15,080. The partitions' abstracts block M1 to
+  partition's 23 minutes and 15,080, and the second left 5,832 after 127
+  minutes. The partitions' abstracts block M1 to
   M7 over their whole area, so the top's 87,000 instances route only in the
   spine and the east column. Until it ends, the top has no GDS and no
   sign-off run, and neither have flat timing, insertion delay across the
