@@ -73,20 +73,44 @@ export SCAN_ADJACENT =
 
 # Placement
 export PLACE_DENSITY = 0.65
-# Hold inside the block reads 4 to 6 ps worse in flat timing than alone
-export HOLD_SLACK_MARGIN = 8
+# Hold inside the block reads 4 to 6 ps worse in flat timing than alone, and
+# at 8 ps the first pass still missed by 14.8 ps at FF with extracted
+# parasitics (run signoff-1)
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+# Slew and load repaired to 80% of the limits: with the global router's
+# parasitics the first pass met them, and 177 pins were over at sign-off
+# (run signoff-1)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export UNBUFFERED_PORTS = core_clk
 
-# Clock tree of large LVT buffers, with the port budgets set again once it is
-# built
+# Clock tree of SLVT buffers, with the port budgets set again once it is
+# built. The stock leaf clusters of 15 sinks gave five H-tree levels, so
+# leaves take 40 sinks within 30 um, and the clock gates are clustered alike
+# (run clock-1). CTS_ARGS replaces the separate settings.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 40 -sink_clustering_max_diameter 30 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 30 \
+  -buf_list {$(CTS_BUF_LIST)}
+# Leaves wider than this are split in two after the tree is built, and each
+# pair of facing SRAM clock pins gets a buffer of its own
+export CLOCK_LEAF_SPAN = 45
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
 export SRAM_CLOCK_PINS = clk rclk wclk
 export TRUNK_CLOCK_PINS =
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+
+# Global routing
+# The SRAM row's pin channels keep 1 track of overflow in four cells after 30
+# extra iterations (run layout-3), which the detailed router clears, so the
+# global router goes on with it and reports it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 \
+  -allow_congestion -verbose

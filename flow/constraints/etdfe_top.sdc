@@ -125,6 +125,21 @@ if {$shift} {
     # the flow rebuffer the fanout of scan_en for 1 ns. Hold stays, for the
     # shift paths' repair. Sign-off holds them constant in func.
     set_false_path -setup -from $test_in
+
+    # The flow loads the slow and fast corners in one session, where OpenSTA
+    # gives axi_clk and s_axi_aclk the slow corner's latency up to the
+    # divider at the fast corner too. Hold at the AXI ports then reads about
+    # 300 ps too pessimistic at the outputs (-270 ps at s_axi_rvalid, +100.6
+    # ps with the fast corner alone, run layout-2), and on paths from core_clk
+    # into axi_clk about 100 ps too pessimistic (15 hold buffers on scan_in[31]
+    # left +129.7 ps with the fast corner alone, run layout-3). The hold
+    # repair spends thousands of buffers on such paths, so their hold is cut
+    # in the flow only. Sign-off times them one corner at a time, and the
+    # post-route repair stage mends their hold in a session of the fast
+    # corner alone.
+    set_false_path -hold -from $axi_in
+    set_false_path -hold -to $axi_out
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
   }
 }
 

@@ -1,7 +1,189 @@
-# SRAM clock pins on the register tree, port budgets against the built tree,
-# then the repair the flow skipped
+# Tree fixes and SRAM clock pins after the tree is built, port budgets
+# against the built tree, then the repair the flow skipped
 
 set block [ord::get_db_block]
+
+# Tree fixes
+proc is_clock_buffer {inst} {
+  return [string match clkbuf_* [$inst getName]]
+}
+
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The builder puts a root of its own ahead of the register tree when the
+# clock gates get a tree apart. It only adds delay, so its loads are moved to
+# its input and it is removed.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_regs_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  puts "Extra root [$inst getName] removed"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Wide clock nets are split in two, with a buffer at the centre of each
+# part, both fed from the driver's input. A leaf wider than CLOCK_LEAF_SPAN
+# is split at its median along the longer side, because the builder leaves
+# some leaves over 100 um wide. A branch is split where its loads leave a gap
+# wider than that: a branch buffer legalized into an SRAM pin channel had
+# leaves 30 um west and 100 um east of it, which came 100 ps late.
+set span [ord::microns_to_dbu $::env(CLOCK_LEAF_SPAN)]
+proc clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} continue
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[is_clock_buffer [$iterm getInst]]} {
+        set leaf 0
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] > 1} {
+      lappend nets [list $net $driver $loads $leaf]
+    }
+  }
+  return $nets
+}
+
+proc centre {loads} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  set count [llength $loads]
+  return [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+}
+
+# Split in two where wider than the span, or give no answer
+proc split_net {entry span} {
+  lassign $entry net driver loads leaf
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {max($width, $height) <= $span} {
+    return 0
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  if {$leaf} {
+    set cut [expr {[llength $sorted] / 2}]
+  } else {
+    if {[llength $sorted] < 4} {
+      return 0
+    }
+    set gap 0
+    set cut 0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set step [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$step > $gap} {
+        set gap $step
+        set cut $index
+      }
+    }
+    if {$gap <= $span} {
+      return 0
+    }
+  }
+  set first [lrange $sorted 0 [expr {$cut - 1}]]
+  set second [lrange $sorted $cut end]
+
+  set block [ord::get_db_block]
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set buffer [odb::dbInst_create $block $master "[$inst getName]_split"]
+  set branch [odb::dbNet_create $block "[$net getName]_split"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $branch
+  foreach load $second {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  lassign [centre $first] x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  lassign [centre $second] x y
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
+# Branches first, one at a time, because each split adds a load to the net
+# above it. The leaves then split on their final parents.
+set split_branches 0
+set splitting 1
+while {$splitting && $split_branches < 100} {
+  set splitting 0
+  foreach entry [clock_nets] {
+    if {[lindex $entry 3]} continue
+    if {[split_net $entry $span]} {
+      incr split_branches
+      set splitting 1
+      break
+    }
+  }
+}
+set split_leaves 0
+foreach entry [clock_nets] {
+  if {[lindex $entry 3] && [split_net $entry $span]} {
+    incr split_leaves
+  }
+}
+puts "Clock nets wider than $::env(CLOCK_LEAF_SPAN) um split: $split_leaves leaves, $split_branches branches"
+
+# SRAM clock pins. Pins closer than 15 um (the facing pair across a pin
+# channel, or both clocks of the I/Q delay memory) share a buffer of their
+# own, fed from the net that feeds the nearest register leaf. On a register
+# leaf they had been about fifty registers' load, and set the worst clock slew.
+set pair_distance [ord::microns_to_dbu 15]
+set groups {}
+set remaining $::held_clock_pins
+while {[llength $remaining]} {
+  set remaining [lassign $remaining held]
+  lassign $held inst_name pin net_name
+  lassign [[[$block findInst $inst_name] findITerm $pin] getAvgXY] found x y
+  set group [list $held]
+  set rest {}
+  foreach other $remaining {
+    lassign $other other_inst other_pin other_net
+    lassign [[[$block findInst $other_inst] findITerm $other_pin] getAvgXY] found ox oy
+    if {[llength $group] < 2 && $other_net eq $net_name
+        && abs($ox - $x) + abs($oy - $y) < $pair_distance} {
+      lappend group $other
+    } else {
+      lappend rest $other
+    }
+  }
+  set remaining $rest
+  lappend groups $group
+}
 
 # Nets of the tree below a net, through the tree's buffers
 proc tree_nets {net} {
@@ -23,35 +205,191 @@ proc tree_nets {net} {
   return $nets
 }
 
-# Each held pin joins the leaf net of its own clock whose driver is nearest
-foreach held $::held_clock_pins {
-  lassign $held inst_name pin net_name
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin]
-  lassign [$iterm getAvgXY] found x y
-  set best [$block findNet $net_name]
+set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set index 0
+foreach group $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach held $group {
+    lassign $held inst_name pin net_name
+    lassign [[[$block findInst $inst_name] findITerm $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x / double([llength $group])}]
+    set sum_y [expr {$sum_y + $y / double([llength $group])}]
+  }
+
+  # The nearest driver of a leaf that clocks registers
+  set feed [$block findNet $net_name]
+  set near_x $sum_x
+  set near_y $sum_y
   set nearest inf
-  foreach net [tree_nets $best] {
+  foreach net [tree_nets $feed] {
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
     set registers 0
-    set driver ""
     foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} {
-        set driver $load
-      } elseif {[[$load getMTerm] getName] eq "CLK"} {
+      if {![$load isOutputSignal] && [is_register_clock $load]} {
         incr registers
       }
     }
-    if {$registers == 0 || $driver eq ""} continue
+    if {$registers == 0} continue
     lassign [$driver getAvgXY] found dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    set distance [expr {abs($dx - $sum_x) + abs($dy - $sum_y)}]
     if {$distance < $nearest} {
       set nearest $distance
-      set best $net
+      set feed [[[$driver getInst] findITerm A] getNet]
+      set near_x $dx
+      set near_y $dy
     }
   }
-  $iterm connect $best
-  puts "$inst_name/$pin on [$best getName], [format %.1f [ord::dbu_to_microns $nearest]] um from its driver"
+
+  incr index
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($near_x) - [$master getWidth]}] [expr {int($near_y) - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set names {}
+  foreach held $group {
+    lassign $held inst_name pin
+    [[$block findInst $inst_name] findITerm $pin] connect $net
+    lappend names $inst_name/$pin
+  }
+  puts "[join $names {, }] on sram_clock_buffer_$index, fed from [$feed getName], [format %.1f [ord::dbu_to_microns [expr {int($nearest)}]]] um from its leaf"
 }
+
+# Scan chains in clock leaf order. Stitched by location before the tree,
+# neighbours on a chain often sat on different leaves, and each such hop
+# needed hold buffers for the skew between them. Within a chain the flops of
+# one leaf now follow each other, in their order by location, and the leaves
+# come in the order in which the chain first reached them.
+# Scan inputs and buffers behind a net, through the buffers that placement
+# put in
+proc scan_loads {net} {
+  set inputs {}
+  set buffers {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+        lappend inputs $iterm
+      } elseif {[string match BUF* $master]} {
+        lappend buffers $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $inputs $buffers]
+}
+
+set reordered 0
+set stitch_buffers {}
+for {set chain $::env(SCAN_FIRST)} {$chain < $::env(SCAN_FIRST) + $::env(SCAN_CHAINS)} {incr chain} {
+  set start [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net $start
+  set members {}
+  while 1 {
+    lassign [scan_loads $net] inputs buffers
+    if {$net ne $start} {
+      lappend stitch_buffers {*}$buffers
+    }
+    if {[llength $inputs] > 1} {
+      error "post_cts: scan chain $chain forks at [$net getName]"
+    }
+    if {[llength $inputs] == 0} break
+    set next [[lindex $inputs 0] getInst]
+    if {[lsearch -exact $members $next] >= 0} {
+      error "post_cts: scan chain $chain loops at [$next getName]"
+    }
+    set first_input [lindex $inputs 0]
+    if {[llength $members] == 0} {
+      set start [$first_input getNet]
+    }
+    lappend members $next
+    set net [[$next findITerm QN] getNet]
+  }
+  if {[llength $members] == 0} {
+    error "post_cts: scan chain $chain has no flops"
+  }
+  set last_net $net
+
+  set groups [dict create]
+  foreach inst $members {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set ordered [concat {*}[dict values $groups]]
+
+  # A synchronizer's second stage stays followed by its third
+  foreach {first second} $::env(SCAN_ADJACENT) {
+    set leading ""
+    set follower ""
+    foreach inst $ordered {
+      if {[string match $first [$inst getName]]} {
+        set leading $inst
+      } elseif {[string match $second [$inst getName]]} {
+        set follower $inst
+      }
+    }
+    if {$leading eq "" || $follower eq ""} continue
+    set ordered [lsearch -all -inline -not -exact $ordered $follower]
+    set ordered [linsert $ordered [expr {[lsearch -exact $ordered $leading] + 1}] $follower]
+  }
+
+  # Scan output, driven from the last flop's QN through the port's buffer
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set out_driver ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out_driver [$iterm getInst]
+    }
+  }
+  set out_input [$out_driver findITerm A]
+  lassign [scan_loads $last_net] inputs buffers
+  set ends [concat [list $last_net] [lmap buffer $buffers {[$buffer findITerm Y] getNet}]]
+  if {[lsearch -exact $ends [$out_input getNet]] < 0} {
+    error "post_cts: scan chain $chain does not end at scan_out\[$chain\]"
+  }
+  lappend stitch_buffers {*}$buffers
+
+  # The first flop keeps the net that the scan input reached it on
+  set previous $start
+  foreach inst $ordered {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $out_input disconnect
+  $out_input connect $previous
+  incr reordered
+  puts "Scan chain $chain: [llength $ordered] flops on [dict size $groups] clock nets"
+}
+
+# Buffers that served only scan hops now drive nothing
+set names [lsort -unique [lmap buffer $stitch_buffers {$buffer getName}]]
+set removed 0
+set removing 1
+while {$removing} {
+  set removing 0
+  foreach name $names {
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} continue
+    set output [[$buffer findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} continue
+      odb::dbNet_destroy $output
+    }
+    odb::dbInst_destroy $buffer
+    incr removed
+    set removing 1
+  }
+}
+puts "Scan buffers left without loads removed: $removed"
 
 # Trunk to the partitions' clock pins, and the top's registers balanced
 # against theirs

@@ -54,10 +54,69 @@ while {$mean < $target - 5e-12 && $added < $::env(BALANCE_BUFFER_LIMIT)} {
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $net
   estimate_parasitics -placement
+  set before $mean
   set mean [top_register_mean]
+
+  # A buffer that overshoots by more than it closes is taken out again
+  if {abs($mean - $target) > abs($before - $target)} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $buffer} continue
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr added -1
+    estimate_parasitics -placement
+    set mean [top_register_mean]
+    break
+  }
 }
 puts [format "Clock balance: partition registers at %.0f ps, top registers at %.0f ps after %d delay buffers" \
   [expr {$target * 1e12}] [expr {$mean * 1e12}] $added]
+
+# With a shallow partition tree the top's own registers can come last. Delay
+# buffers then go in ahead of the trunk instead, until the partitions'
+# registers meet the top's.
+set trunk_input [[$block findInst clock_trunk_1] findITerm A]
+lassign [[$block findInst clock_trunk_1] getLocation] trunk_x trunk_y
+set trunk_added 0
+while {$mean > $target + 5e-12 && $trunk_added < $::env(BALANCE_BUFFER_LIMIT)} {
+  incr trunk_added
+  set net [$trunk_input getNet]
+  set buffer [odb::dbInst_create $block $master trunk_delay_$trunk_added]
+  $buffer setLocation [expr {$trunk_x + 2000 + $trunk_added * 1000}] $trunk_y
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block trunk_delay_$trunk_added]
+  $out setSigType CLOCK
+  $trunk_input disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $trunk_input connect $out
+  estimate_parasitics -placement
+  set before $target
+  set mean [top_register_mean]
+  set pin_arrival [dict get [::clock_arrival::at_vertex $pin rise] core_clk slow]
+  set target [expr {$pin_arrival + $partition_latency}]
+
+  # A buffer that overshoots by more than it closes is taken out again
+  if {abs($mean - $target) > abs($mean - $before)} {
+    $trunk_input disconnect
+    $trunk_input connect $net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+    incr trunk_added -1
+    estimate_parasitics -placement
+    set mean [top_register_mean]
+    set pin_arrival [dict get [::clock_arrival::at_vertex $pin rise] core_clk slow]
+    set target [expr {$pin_arrival + $partition_latency}]
+    break
+  }
+}
+if {$trunk_added > 0} {
+  puts [format "Clock balance: partition registers at %.0f ps after %d delay buffers ahead of the trunk, top registers at %.0f ps" \
+    [expr {$target * 1e12}] $trunk_added [expr {$mean * 1e12}]]
+}
 
 # The divider flop takes the clock where the top's own tree starts, after the
 # delay buffers and ahead of the tree's levels, because the registers on
@@ -123,10 +182,25 @@ while {$axi_mean < $core_mean - 5e-12 && $tree_added < $::env(BALANCE_BUFFER_LIM
   }
   [$buffer findITerm A] connect $mux_net
   [$buffer findITerm Y] connect $net
-  set mux_net $net
   estimate_parasitics -placement
+  set before [expr {abs($core_mean - $axi_mean)}]
   set core_mean [top_register_mean]
   set axi_mean [axi_register_mean]
+  if {abs($core_mean - $axi_mean) > $before} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $buffer} continue
+      $iterm disconnect
+      $iterm connect $mux_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr tree_added -1
+    estimate_parasitics -placement
+    set core_mean [top_register_mean]
+    set axi_mean [axi_register_mean]
+    break
+  }
+  set mux_net $net
 }
 puts [format "Clock balance: registers on axi_clk from %.0f to %.0f ps after %d delay buffers, core registers at %.0f ps" \
   [expr {$start_mean * 1e12}] [expr {$axi_mean * 1e12}] $tree_added [expr {$core_mean * 1e12}]]
@@ -179,8 +253,20 @@ while {$axi_arrival < $axi_mean - 5e-12 && $axi_added < $::env(BALANCE_BUFFER_LI
   [$buffer findITerm Y] connect $out
   $port_input connect $out
   estimate_parasitics -placement
+  set before [expr {abs($axi_mean - $axi_arrival)}]
   set axi_mean [axi_register_mean]
   set axi_arrival [axi_port_arrival $port_buffer]
+  if {abs($axi_mean - $axi_arrival) > $before} {
+    $port_input disconnect
+    $port_input connect $net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+    incr axi_added -1
+    estimate_parasitics -placement
+    set axi_mean [axi_register_mean]
+    set axi_arrival [axi_port_arrival $port_buffer]
+    break
+  }
 }
 puts [format "Clock balance: s_axi_aclk port from %.0f to %.0f ps after %d delay buffers, registers on axi_clk at %.0f ps" \
   [expr {$start_arrival * 1e12}] [expr {$axi_arrival * 1e12}] $axi_added [expr {$axi_mean * 1e12}]]

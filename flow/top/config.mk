@@ -81,22 +81,36 @@ export PLACE_DENSITY = 0.55
 export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# Slew and load repaired to 80% of the limits: with the global router's
+# parasitics the first pass met them, and 177 pins were over at sign-off
+# (run signoff-1)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export UNBUFFERED_PORTS = core_clk
 
-# Clock tree of large LVT buffers, with the port budgets set again once it is
-# built
+# Clock tree as in the partition: SLVT buffers, leaves of 40 sinks within
+# 30 um, clock gates clustered alike, then wide nets split and the scan
+# chains put in clock leaf order (flow/scripts/post_cts.tcl)
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 40 -sink_clustering_max_diameter 30 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 30 \
+  -buf_list {$(CTS_BUF_LIST)}
+export CLOCK_LEAF_SPAN = 45
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
 export SRAM_CLOCK_PINS =
 # Trunk from the port to the partitions' clock pins, built after the tree
 export TRUNK_CLOCK_PINS = u_chain0/core_clk u_chain1/core_clk
 export CLOCK_TRUNK_TCL = $(FLOW_DIR)/top/clock_trunk.tcl
-export TRUNK_BUFFER = BUFx12_ASAP7_75t_L
-export TRUNK_SPACING = 45
+# Two SLVT BUFx16f reach the pins at 129 ps against 210 ps for five BUFx12
+# (run clock-1, placement estimate)
+export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export TRUNK_SPACING = 95
 # Delay ahead of the top's own tree, to meet the partitions' registers
 export CLOCK_BALANCE_TCL = $(FLOW_DIR)/top/clock_balance.tcl
 export PARTITION_LIBERTY = $(CHAIN_VIEWS)/etdfe_chain_slow.lib
