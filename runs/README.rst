@@ -122,3 +122,23 @@ run is the ``.rst`` file of its name.
      - 348 clock cells against 842
      - partition tree 178 to 234 ps, 0 skew and slew misses (global-route
        parasitics); trunk 129 ps with two SLVT BUFx16f
+   * - ``layout-3``
+     - partition to GDS with the new trees, top to detailed route
+     - partition -36.7 (flow, from ``rst_n``); top +0.004 at global route
+     - partition -473
+     - top +10.0 at global route
+     - 0 at both levels
+     - partition 0 (router)
+     - partition 50,557 cells; top 76,706 cells at global route
+       (87,177 in ``layout-2``), 2,314 + 90 hold buffers
+     - partition tree 131.6 to 226.8 ps; top's tree stage 9 min (59)
+   * - ``signoff-2``
+     - ``signoff run`` on the partition of ``layout-3``
+     - -54.6 (SS, func)
+     - -844
+     - +9.8 (FF)
+     -
+     - pass
+     - 6,982 um2 of cells, 17,053 um2 core
+     - hold, output setup, clock slew, capacitance and drop now pass;
+       setup from ``rst_n``, port skew (53.1 ps) and slew (74 pins) open

@@ -122,3 +122,14 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/top/final_rc.tcl
+
+# Global routing
+# M2 and M3 take less of the long wires (flow/top/grt_layers.tcl): with the
+# stock setting they carried 275 and 299 thousand of 895 thousand units of
+# demand in the spine, and 209 and 266 thousand with it, while M4 to M7 took
+# the rest (run layout-3, global route of a trial on the partition's
+# clock-tree views). The router goes on with an overflow that remains after
+# 50 extra iterations, which the detailed router then clears.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top/grt_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 \
+  -allow_congestion -verbose

@@ -12,19 +12,19 @@ with its ten SRAM macros, hardened once and placed twice, and `etdfe_top`.
 
 ![etdfe_chain after routing](doc/images/etdfe_chain_final.png)
 
-*The `etdfe_chain` partition after routing (run `layout-1`), 295.92 x
+*The `etdfe_chain` partition after routing (run `layout-3`), 295.92 x
 60.22 um, cells only: the SRAM row along the inner (south) edge at the east
 end, the I/Q delay memory in the west third, the logic around them. Drawn by
 the flow's final report and scaled down.*
 
 **Status: not signed off.** RTL freeze is declared, with the die outline of
 338.04 x 169.02 um (57,134 um2, derived in `doc/specification.rst`). The
-first full pass has taken the partition through scan, clock tree, routing,
-fill and GDS and through `signoff run` (run `signoff-1`). The top was built
-again on the routed partition's views through scan, clock tree and global
-routing (run `layout-2`), and its detailed routing is the next work, followed
-by its GDS and its own sign-off run. Every miss stands in `signoff/pending`
-with its figure and cause.
+partition has been rebuilt with a shallower clock tree and its scan chains
+in clock leaf order, through routing, fill and GDS and through `signoff run`
+(runs `layout-3` and `signoff-2`). The top was built again on its views
+through scan, clock tree and global routing, and its detailed routing is
+the next work, followed by its GDS and its own sign-off run. Every miss
+stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -39,16 +39,16 @@ with its figure and cause.
 | partition cells at synthesis | plan 21,000, limit 63,000 | 45,685 | `layout-1` |
 | top cells at synthesis | plan 8,000, limit 24,000 | **71,463 (over)** | `layout-1` |
 | die outline | about 2:1 at 53% | 338.04 x 169.02 um, 53.05% | `layout-1` |
-| partition setup at SS, func | met | **-34.4 ps, 18 endpoints** | `signoff-1` |
-| partition hold at FF | met | **-14.8 ps, 52 endpoints** | `signoff-1` |
-| top setup at SS after global routing | met | +0.09 ps (flow's own figure) | `layout-2` |
-| clock insertion delay | 350 ps, 420 ps through the divider | **404.5 ps inside the partition alone; top registers at 524 ps, AXI registers at 554 ps (placement parasitics)** | `layout-1`, `layout-2` |
-| port-register skew, partition | at most 50 ps | **107 ps at SS** | `signoff-1` |
-| SLVT share of cells | at most 32% | 0.37% (partition) | `layout-1` |
-| static IR drop, partition | 0.5% (of the 3%) | **0.689%** | `signoff-1` |
+| partition setup at SS, func | met | **-54.6 ps, 42 endpoints, from `rst_n`** | `signoff-2` |
+| partition hold at FF | met | +9.8 ps | `signoff-2` |
+| top setup at SS after global routing | met | +0.004 ps (flow's own figure) | `layout-3` |
+| clock insertion delay | 350 ps, 420 ps through the divider | partition's own tree 131.6 to 226.8 ps; **mean arrival of the top's registers 318 ps, the partitions' 305 ps and the AXI registers' 334 ps, single registers up to about 440 ps (placement parasitics)** | `layout-3` |
+| port-register skew, partition | at most 50 ps | **53.1 ps at SS, 5 of 504 registers** | `signoff-2` |
+| SLVT share of cells | at most 32% | partition 0.78%, top 2.30% at global route | `layout-3` |
+| static IR drop, partition | 0.5% (of the 3%) | 0.466% | `signoff-2` |
 | static IR drop, top | 2.5% | not run (top not routed) | |
-| DRC, LVS, antennas, partition | clean | pass (DRC on 42 of 210 windows, LVS by trace; the kit has no antenna rules) | `signoff-1` |
-| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658, all shift in the routed netlist; top 15 x 653 or 654 and 1 x 425, all 32 chains at the top's ports shift in its global-route netlist | `layout-1`, `signoff-1`, `layout-2` |
+| DRC, LVS, antennas, partition | clean | pass (LVS by trace; the kit has no antenna rules) | `signoff-2` |
+| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658, all shift in the routed netlist; top 15 x 653 or 654 and 1 x 425, all 32 chains at the top's ports shift in its global-route netlist | `layout-3` |
 
 ## Repository
 
@@ -119,26 +119,27 @@ review or a failing test. The die outline is fixed with it at
   against 24,000; plan 8,000). The engine's float solver, point pass and sums
   take about 65,000 cells. Cutting it is an architecture change of the engine
   and goes through the design review first.
-- The top's detailed routing has not finished. Its first iteration took
-  85 minutes at 8 threads and left 29,147 violations, against the
-  partition's 23 minutes and 15,080, and the second left 5,832 after 127
-  minutes. The partitions' abstracts block M1 to
-  M7 over their whole area, so the top's 87,000 instances route only in the
-  spine and the east column. Until it ends, the top has no GDS and no
+- The top's detailed routing has not finished. In run `layout-2` its
+  first two iterations took 85 and 127 minutes at 8 threads, against 23
+  for the partition's first. Run `layout-3` took the top's own cells from
+  87,177 to 76,706 at global route, mostly hold buffers, and moved long
+  wires off M2 and M3. Until the top is routed it has no GDS and no
   sign-off run, and neither have flat timing, insertion delay across the
-  levels, the top's IR drop, the hand-off views, the top's scan shift and
-  its bus plan figures.
-- Insertion delay is far over the 350 ps allowed. Run `clock-1` found the
-  causes in the partition's tree and a tree of 178 to 234 ps with no skew
-  or slew misses at global route, and a trunk of two SLVT BUFx16f at
-  129 ps. The top's own tree needs the same work. Both levels then route
-  again.
+  levels, the top's IR drop, the hand-off views, the top's final scan shift
+  and its bus plan figures.
+- Insertion delay is still over the 350 ps allowed at the top. The
+  partition's own tree is now 131.6 to 226.8 ps, but most of the top's
+  registers sit behind clock gates, and the tree builder delays the free
+  registers to meet them, so the top's tree is about 360 ps deep
+  (`layout-3`).
 - With both corners loaded, the flow gives the generated AXI clocks the slow
-  corner's latency at the fast corner too, so its hold repair on them is
-  not sign-off's (run `layout-2`).
-- The partition misses setup by 34 ps, hold at FF by 15 ps, the port skew by
-  57 ps and slew at 177 pins; repair after routing and an ECO stage on the
-  routed database are the next work.
+  corner's latency at the fast corner too. The flow's hold repair therefore
+  skips the AXI ports and the paths from `core_clk` into `axi_clk`, and
+  sign-off's figures at each corner decide (`layout-2`, `layout-3`).
+- The partition misses setup by 55 ps on paths from `rst_n` to the capture
+  unit's clock gates, the port skew by 3 ps and slew at 74 pins. A shorter
+  reset path into the partition and a repair stage after routing are the
+  next work (`signoff-2`).
 - `signoff/pending` lists every check that fails, with its figure or cause.
 
 `runs/` holds the run table and a record of each run behind the figures
