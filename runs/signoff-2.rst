@@ -69,12 +69,24 @@ one kind of path that was already failing: ``rst_n`` enters with 500 ps
 used outside, is inverted and buffered out to every clock gate of the
 capture unit, whose enables include the reset, and the flow's repair after
 global routing left -36.7 ps there. The five worst paths in the report all
-end at those gates; the other 37 failing endpoints were not listed. A
-register on the reset inside the partition, or a smaller share of the cycle
-for the top's reset wire, would remove the path, and both change the
-partition's inputs. The slew misses are scan enables of the table registers
+end at those gates; the other 37 failing endpoints were not listed. The
+gate checks its enable at its own clock pin, which the tree reaches at
+109 ps, while the input budget counts from the register nearest the mean
+arrival, at 200 ps, so each such path loses 91 ps against a path to a
+register::
+
+            0.0028    0.2002 ^ u_table_access/wr1_data[30]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+            0.5000    0.7002 ^ input external delay
+                      1.0931   data arrival time
+            0.0009    1.1089 ^ u_capture_unit/g_ring[0].u_entry_gate/u_gate/CLK (ICGx1_ASAP7_75t_L)
+                     -0.0546   slack (VIOLATED)
+
+A register on the reset inside the partition, a smaller share of the cycle
+for the top's reset wire, or a budget counted from the gates' own arrival
+would remove the miss, and each changes the partition's inputs or their
+constraints. The slew misses are scan enables of the table registers
 next to the SRAM row and repair nets there, which routing lengthened after
-the last repair. A repair stage after routing is the next work for both.
+the last repair. A repair stage after routing is the next work for them.
 
 Mutants: 96.7% (93.3% by the design's own bench), DRC clean on the judged
 rules with 45,886 markers of rules that stock blocks break too. The project's
