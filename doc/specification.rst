@@ -507,9 +507,11 @@ Test
 Full scan uses the kit's SDFH flops, which have no asynchronous reset, so
 every functional flop has a synchronous reset or none. Synthesis maps to plain
 flops, and the flow replaces each one by the SDFH of the same drive after the
-floorplan and stitches the chains by location after global placement. An
-SDFH has only an inverted output, so the data inverts at every flop along a
-chain.
+floorplan and stitches the chains by location after global placement. Once
+the clock tree is built, each chain is stitched again over the same flops so
+that the flops of one clock leaf follow each other, because a hop between two
+leaves needs hold delay for the skew between them. An SDFH has only an
+inverted output, so the data inverts at every flop along a chain.
 
 Two kinds of flop stay out of the chains. The divider flop drives the clock
 mux, and a scan path into it would make the clock of ``axi_regs`` follow shift
