@@ -119,11 +119,11 @@ review or a failing test. The die outline is fixed with it at
   against 24,000; plan 8,000). The engine's float solver, point pass and sums
   take about 65,000 cells. Cutting it is an architecture change of the engine
   and goes through the design review first.
-- The top's detailed routing has not finished. In run `layout-2` its
-  first two iterations took 85 and 127 minutes at 8 threads, against 23
-  for the partition's first. Run `layout-3` took the top's own cells from
-  87,177 to 76,706 at global route, mostly hold buffers, and moved long
-  wires off M2 and M3. Until the top is routed it has no GDS and no
+- The top's detailed routing has not finished. Run `layout-3` took the
+  top's own cells from 87,177 to 76,706 at global route, mostly hold
+  buffers, and moved long wires off M2 and M3, and its first two
+  iterations took 36 and 59 minutes at 8 threads against 85 and 127 in
+  `layout-2`. Until the top is routed it has no GDS and no
   sign-off run, and neither have flat timing, insertion delay across the
   levels, the top's IR drop, the hand-off views, the top's final scan shift
   and its bus plan figures.
