@@ -74,11 +74,11 @@ Top
        repair, 90 more hold buffers
      - 17 min
    * - detailed route
-     - 26,124 violations after the first iteration, 4,746 after the second
-       and 3,525 after the third, 29.7 GB at peak (``layout-2``: 29,147 in
-       85 min and 5,832 in 127 min); still running when the run was
-       recorded
-     - 36, 59 and 51 min for the first three iterations
+     - 26,124 violations after the first iteration, 4,746 after the
+       second, 3,525 after the third and 371 after the fourth, 29.7 GB at
+       peak (``layout-2``: 29,147 in 85 min and 5,832 in 127 min); still
+       running when the run was recorded
+     - 36, 59, 51 and 38 min for the first four iterations
 
 At global route the top's own cells number 76,706 (10,882 um2, 53.3% of its
 core outside the partitions), against 87,177 and 56.9% in ``layout-2``. The
