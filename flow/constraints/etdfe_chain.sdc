@@ -92,8 +92,11 @@ if {$shift} {
   budget_in $core [ports_named inputs {cfg_* mem_*}] 600
   budget_out $core [ports_named outputs {mem_*}] 600
 
-  # Reset from the top's reset controller, with room for the block's own tree
-  budget_in $core [get_ports rst_n] 500
+  # Reset from the top's reset controller. Outside there is one register and
+  # its wire to the pin. Inside, the reset fans out across the block to the
+  # clock gates' enables, which are checked at the gates' own clock pins
+  # about 90 ps ahead of the mean arrival, so the block keeps 600 ps.
+  budget_in $core [get_ports rst_n] 400
 
   # Predistorted samples out, to the east ports
   budget_out $core [ports_named outputs {out_*}] 750
