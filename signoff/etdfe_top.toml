@@ -2,6 +2,10 @@
 include = ["signoff/etdfe_top.limits.toml", "signoff/etdfe_top.power.toml", "signoff/coverage_top.toml"]
 design = "design.json"
 
+# The top is about 3.5 times the partition's size when flat, so every tool gets
+# three times its usual time-out
+patience = 3
+
 [files]
 synth = "build/flow/top/synth.v"
 odb = "build/flow/top/final.odb"
