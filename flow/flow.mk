@@ -130,7 +130,9 @@ top-power-sources: $(FLOW_TOP_BUILD)/floorplan.odb
 top-check: $(FLOW_TOP_BUILD)/placed.odb $(FLOW_CHAIN_BUILD)/placed.odb
 	openroad -python -no_splash -exit $(FLOW_DIR)/../scripts/check_floorplan.py top $^
 
-# Clock tree, routing, fill and GDS, the same at both levels. $(1) level
+# Clock tree, routing, repair, fill and GDS, the same at both levels.
+# $(1) level, $(2) the database that the final stage reads: eco, or route to
+# leave the repair out
 define flow_back_end
 $(FLOW_BUILD)/$(1)/cts.stamp: $(FLOW_BUILD)/$(1)/placed.odb flow-stamps-always
 	$$(call flow_stamp,$(1),cts,--own,$$<)
@@ -153,7 +155,17 @@ $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.stamp
 	$$(call flow_orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $$(call flow_results,$(1))/5_route.odb $$@
 
-$(FLOW_BUILD)/$(1)/final.stamp: $(FLOW_BUILD)/$(1)/route.odb flow-stamps-always
+# Repair after routing, with extracted parasitics, on a copy of the routed
+# database. It writes 5_route.odb and 5_route.sdc again for the final stage.
+$(FLOW_BUILD)/$(1)/eco.stamp: $(FLOW_BUILD)/$(1)/route.odb flow-stamps-always
+	$$(call flow_stamp,$(1),route,--own,$$< $(FLOW_DIR)/scripts/eco.tcl)
+
+$(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.stamp
+	$$(call flow_orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=$(FLOW_BUILD)/$(1)/route.odb)
+	cp $$(call flow_results,$(1))/5_route.odb $$@
+
+$(FLOW_BUILD)/$(1)/final.stamp: $(FLOW_BUILD)/$(1)/$(2).odb flow-stamps-always
 	$$(call flow_stamp,$(1),final,--own,$$<)
 
 $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/final.stamp
@@ -162,15 +174,18 @@ $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/final.stamp
 	cp $$(call flow_results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final.gds
 	cp $$(call flow_results,$(1))/6_final.v $(FLOW_BUILD)/$(1)/final.v
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
 $(1)-cts: $(FLOW_BUILD)/$(1)/cts.odb
 $(1)-grt: $(FLOW_BUILD)/$(1)/grt.odb
 $(1)-route: $(FLOW_BUILD)/$(1)/route.odb
+$(1)-eco: $(FLOW_BUILD)/$(1)/eco.odb
 $(1)-final: $(FLOW_BUILD)/$(1)/final.odb
 endef
 
-$(eval $(call flow_back_end,chain))
-$(eval $(call flow_back_end,top))
+# The repair stage has not been run on the top yet, so the top's final stage
+# reads its routed database
+$(eval $(call flow_back_end,chain,eco))
+$(eval $(call flow_back_end,top,route))
 
 # Setup at SS on the placed databases
 .PHONY: chain-timing top-timing

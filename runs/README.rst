@@ -142,3 +142,13 @@ run is the ``.rst`` file of its name.
      - 6,982 um2 of cells, 17,053 um2 core
      - hold, output setup, clock slew, capacitance and drop now pass;
        setup from ``rst_n``, port skew (53.1 ps) and slew (74 pins) open
+   * - ``eco-1``
+     - repair after routing on a copy of the routed partition
+     - -59.2 (flow)
+     - -1,128
+     - +10.6 (FF)
+     -
+     - 0 (router)
+     - 307 cells added, 14 resized, 15 removed
+     - slew pins 79 to 33; buffer removal and one skipped INVx1 led to the
+       script's changes
