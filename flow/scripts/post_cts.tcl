@@ -318,11 +318,20 @@ for {set chain $::env(SCAN_FIRST)} {$chain < $::env(SCAN_FIRST) + $::env(SCAN_CH
   }
   set last_net $net
 
+  # The last flop's leaf goes last, so that the chain still ends beside its
+  # scan output. Ending on the last leaf reached, a chain of the partition
+  # ran 300 um back to its pin and missed the output budget by 85 ps.
   set groups [dict create]
   foreach inst $members {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set ordered [concat {*}[dict values $groups]]
+  set first_leaf [[[[lindex $members 0] findITerm CLK] getNet] getName]
+  set last_leaf [[[[lindex $members end] findITerm CLK] getNet] getName]
+  if {$last_leaf ne $first_leaf} {
+    set ordered [concat {*}[dict values [dict remove $groups $last_leaf]] [dict get $groups $last_leaf]]
+  } else {
+    set ordered [concat {*}[dict values $groups]]
+  }
 
   # A synchronizer's second stage stays followed by its third
   foreach {first second} $::env(SCAN_ADJACENT) {
