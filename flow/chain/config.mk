@@ -114,3 +114,4 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 # global router goes on with it and reports it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 \
   -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/chain/grt_layers.tcl
