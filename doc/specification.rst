@@ -510,7 +510,9 @@ flops, and the flow replaces each one by the SDFH of the same drive after the
 floorplan and stitches the chains by location after global placement. Once
 the clock tree is built, each chain is stitched again over the same flops so
 that the flops of one clock leaf follow each other, because a hop between two
-leaves needs hold delay for the skew between them. An SDFH has only an
+leaves needs hold delay for the skew between them. Each chain keeps its first
+and its last flop, so that it still starts and ends beside its scan ports.
+An SDFH has only an
 inverted output, so the data inverts at every flop along a chain.
 
 Two kinds of flop stay out of the chains. The divider flop drives the clock

@@ -195,6 +195,15 @@ chain-timing: $(FLOW_CHAIN_BUILD)/placed.odb
 top-timing: $(FLOW_TOP_BUILD)/placed.odb
 	$(call flow_orfs,top,run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=timing_slow CORNERS=slow)
 
+# Picture of the die for the README: the top's placement with the
+# partition's own picture in each copy
+.PHONY: die-picture
+die-picture: $(FLOW_TOP_BUILD)/final.odb $(FLOW_CHAIN_BUILD)/final.odb
+	openroad -python -no_splash -exit $(FLOW_DIR)/../scripts/die_picture.py $< \
+	  $(FLOW_TOP_BUILD)/orfs/reports/asap7/etdfe_top/base/final_placement.webp.png \
+	  $(FLOW_CHAIN_BUILD)/orfs/reports/asap7/etdfe_chain/base/final_placement.webp.png \
+	  $(FLOW_DIR)/../doc/images/etdfe_top_final.png
+
 # Hand-off views of the top: GDS, netlist, abstract, Liberty a corner, SPEF,
 # and the constraints of each mode
 FLOW_HANDOFF := $(FLOW_BUILD)/../handoff

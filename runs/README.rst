@@ -123,15 +123,16 @@ run is the ``.rst`` file of its name.
      - partition tree 178 to 234 ps, 0 skew and slew misses (global-route
        parasitics); trunk 129 ps with two SLVT BUFx16f
    * - ``layout-3``
-     - partition to GDS with the new trees, top to detailed route
+     - both levels to GDS with the new trees
      - partition -36.7 (flow, from ``rst_n``); top +0.004 at global route
      - partition -473
      - top +10.0 at global route
      - 0 at both levels
-     - partition 0 (router)
-     - partition 50,557 cells; top 76,706 cells at global route
-       (87,177 in ``layout-2``), 2,314 + 90 hold buffers
-     - partition tree 131.6 to 226.8 ps; top's tree stage 9 min (59)
+     - 0 at both levels (router)
+     - partition 50,557 cells; top 76,706 cells (87,177 in ``layout-2``),
+       2,314 + 90 hold buffers
+     - partition tree 131.6 to 226.8 ps; top's tree stage 9 min (59),
+       its detailed route 3 h 34 min
    * - ``signoff-2``
      - ``signoff run`` on the partition of ``layout-3``
      - -54.6 (SS, func)
@@ -152,3 +153,14 @@ run is the ``.rst`` file of its name.
      - 307 cells added, 14 resized, 15 removed
      - slew pins 79 to 33; buffer removal and one skipped INVx1 led to the
        script's changes
+   * - ``signoff-3``
+     - ``signoff run`` on the top of ``layout-3``, in groups, and the own
+       checks
+     - -30.8 (SS, func)
+     - -229
+     - -13.9 (FF, func), -500.6 (SS, shift)
+     -
+     - DRC not finished; LVS pass
+     - 10,882 um2 of the top's cells, 56,045 um2 core; die 58.38%
+     - drop 8.84% on one row (grid halo fixed for the next run);
+       insertion 400.3 ps; shift hold behind the clock mux's delay buffers

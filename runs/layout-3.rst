@@ -41,6 +41,9 @@ Partition
        miss; flow's own drop 1.74%
      - 4 min
 
+.. image:: ../doc/images/etdfe_chain_final.png
+   :alt: the routed partition, cells only
+
 The routed partition has 50,557 cells without taps and fill, 0.78% of them
 SLVT. Its timing views give a clock tree path of 131.6 to 226.8 ps at SS
 (``layout-1``: 210.6 to 369.1 ps), 104.5 to 194.7 ps at TT and 91.0 to
@@ -75,10 +78,21 @@ Top
      - 17 min
    * - detailed route
      - 26,124 violations after the first iteration, 4,746 after the
-       second, 3,525 after the third and 371 after the fourth, 29.7 GB at
-       peak (``layout-2``: 29,147 in 85 min and 5,832 in 127 min); still
-       running when the run was recorded
-     - 36, 59, 51 and 38 min for the first four iterations
+       second, 3,525, 371, 62, 11, 9, 9 and 0 after the ninth; 512 mm,
+       834,473 vias, 29.5 GB at peak (``layout-2``: 29,147 in 85 min and
+       5,832 in 127 min)
+     - 3 h 34 min
+   * - final
+     - fill, the flow's final report and the merged GDS
+     - 5 min
+
+.. image:: ../doc/images/etdfe_top_final.png
+   :alt: the routed die, with the partition's picture in both copies
+
+The first detailed route of the top was stopped in its fifth iteration.
+``make top-final`` later ran it again from the saved global route database
+at the same 8 threads, and it went through the same violation counts to
+zero.
 
 At global route the top's own cells number 76,706 (10,882 um2, 53.3% of its
 core outside the partitions), against 87,177 and 56.9% in ``layout-2``. The

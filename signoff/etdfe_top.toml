@@ -18,6 +18,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flop but the divider and the synchronizers' first stages by its scan twin and stitches the chains after global placement"
 
+# Addresses are byte addresses of 32-bit words, and bits 1:0 are ignored
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the register file decodes word addresses; the interface specification ignores address bits 1:0"
+
+# Resets, asserted at any time and released on core_clk
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_sync.first_stage"]
+modes = ["func"]
+reason = "the core reset pin clears the synchronizer's first stage at once, and its release passes two more stages on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+to = ["u_reset.u_axi_sync.first_stage"]
+modes = ["func"]
+reason = "the AXI reset pin clears the synchronizer's first stage at once, and its release passes two more stages on core_clk"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/etdfe_top.sdc"]

@@ -26,7 +26,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions, whose M7 straps are their pins
+# Partitions, whose M7 straps are their pins. The halo is half the placement
+# halo: at 1.0 um the spine's M5 straps stopped 0.5 um short of the VDD rail
+# of the row next to u_chain1, which then had no via west of the east column
+# and dropped 8.8% (run signoff-3).
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells etdfe_chain \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partition -layers {M7 M8}

@@ -10,21 +10,24 @@ observation pairs and swaps them in on a slot boundary. An AXI4-Lite register
 file sets the chains up. The design has two levels: `etdfe_chain`, one chain
 with its ten SRAM macros, hardened once and placed twice, and `etdfe_top`.
 
-![etdfe_chain after routing](doc/images/etdfe_chain_final.png)
+![etdfe_top after routing](doc/images/etdfe_top_final.png)
 
-*The `etdfe_chain` partition after routing (run `layout-3`), 295.92 x
-60.22 um, cells only: the SRAM row along the inner (south) edge at the east
-end, the I/Q delay memory in the west third, the logic around them. Drawn by
-the flow's final report and scaled down.*
+*The die after routing (run `layout-3`), 338.04 x 169.02 um, cells only:
+`u_chain0` north and `u_chain1` south (mirrored), each with its SRAM row
+along the spine and its I/Q delay memory in the west third, the engine in
+the spine and the register file and clock root in the east column. Made by
+`make die-picture` (`scripts/die_picture.py`) from the flow's pictures of
+both levels.*
 
 **Status: not signed off.** RTL freeze is declared, with the die outline of
-338.04 x 169.02 um (57,134 um2, derived in `doc/specification.rst`). The
-partition has been rebuilt with a shallower clock tree and its scan chains
-in clock leaf order, through routing, fill and GDS and through `signoff run`
-(runs `layout-3` and `signoff-2`). The top was built again on its views
-through scan, clock tree and global routing, and its detailed routing is
-the next work, followed by its GDS and its own sign-off run. Every miss
-stands in `signoff/pending` with its figure and cause.
+338.04 x 169.02 um (57,134 um2, derived in `doc/specification.rst`). Both
+levels have been routed with no violations and run through `signoff run`:
+the partition in runs `layout-3` and `signoff-2`, the top on that
+partition's views in `layout-3` and `signoff-3`. The top's run was done in
+groups and its DRC had not finished when it was recorded. The partition is
+being laid out again (`layout-4`) with a reset budget moved inside and the
+repair stage after routing (`eco-1`), and the top follows on its views.
+Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -37,18 +40,21 @@ stands in `signoff/pending` with its figure and cause.
 | refit after both captures | 256 + 2048 / LANES cycles | 2284 against 2304 (LANES = 1) | `verify-1`, bench `test=refit` |
 | RTL coverage, lines and branches | at least 90% | top 100% and 99.9%, partition 100% and 100% | `verify-1` |
 | partition cells at synthesis | plan 21,000, limit 63,000 | 45,685 | `layout-1` |
-| top cells at synthesis | plan 8,000, limit 24,000 | **71,463 (over)** | `layout-1` |
+| top cells | plan 8,000, limit 24,000 | **71,463 at synthesis, 65,778 in the final netlist without buffers and ties (over)** | `layout-1`, `signoff-3` |
 | die outline | about 2:1 at 53% | 338.04 x 169.02 um, 53.05% | `layout-1` |
 | partition setup at SS, func | met | **-54.6 ps, 42 endpoints, from `rst_n`** | `signoff-2` |
 | partition hold at FF | met | +9.8 ps | `signoff-2` |
-| top setup at SS after global routing | met | +0.004 ps (flow's own figure) | `layout-3` |
-| clock insertion delay | 350 ps, 420 ps through the divider | partition's own tree 131.6 to 226.8 ps; **mean arrival of the top's registers 318 ps, the partitions' 305 ps and the AXI registers' 334 ps, single registers up to about 440 ps (placement parasitics)** | `layout-3` |
+| top setup at SS, func | met | **-30.8 ps, 22 endpoints** (flat across both levels: -17.3 ps, 1 endpoint) | `signoff-3` |
+| top hold, func and shift | met | **-13.9 ps at FF in func (AXI inputs); -500.6 ps at SS in shift, behind the clock mux's test input** | `signoff-3` |
+| clock insertion delay | 350 ps, 420 ps through the divider | **core_clk up to 400.3 ps at SS, 4,729 pins over 350 ps**; axi_clk up to 340.4 ps and `s_axi_aclk` at 332.3 ps | `signoff-3`, `make clock-insertion` |
 | port-register skew, partition | at most 50 ps | **53.1 ps at SS, 5 of 504 registers** | `signoff-2` |
-| SLVT share of cells | at most 32% | partition 0.78%, top 2.30% at global route | `layout-3` |
+| SLVT share of cells | at most 32% | partition 0.78%, top 2.30%, die 1.44% | `signoff-3`, `make utilization` |
 | static IR drop, partition | 0.5% (of the 3%) | 0.466% | `signoff-2` |
-| static IR drop, top | 2.5% | not run (top not routed) | |
+| static IR drop, top | 2.5% | **VDD 8.84% on one row next to a partition, every other row within 1.4%**; VSS 1.29% | `signoff-3` |
 | DRC, LVS, antennas, partition | clean | pass (LVS by trace; the kit has no antenna rules) | `signoff-2` |
-| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658, all shift in the routed netlist; top 15 x 653 or 654 and 1 x 425, all 32 chains at the top's ports shift in its global-route netlist | `layout-3` |
+| DRC, LVS, top | clean | LVS pass (by trace); DRC not finished | `signoff-3` |
+| power, sustained workload | | 136.4 mW, both partitions at their own 65.2 mW | `signoff-3` |
+| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658; top 15 x 653 or 654 and 1 x 425; all 32 chains at the top's ports shift in the final netlists | `layout-3`, `signoff-3` |
 
 ## Repository
 
@@ -102,7 +108,9 @@ fail:
 Flow targets, each keeping its database under `build/flow/LEVEL/` and running
 again only when the content of its inputs changes: `chain-synth`,
 `chain-floorplan`, `chain-place`, `chain-cts`, `chain-grt`, `chain-route`,
-`chain-final`, `chain-views`, and the same for `top` (without views).
+`chain-eco` (the repair after routing), `chain-final`, `chain-views`, and
+the same for `top` without views, where `top-final` still reads the routed
+database and not the repaired one.
 `make handoff` writes the top's hand-off views into `build/handoff/`, and
 `make top-power-sources` the bump feed points for the top's drop analysis.
 `make cases` regenerates the test cases.
@@ -115,31 +123,38 @@ review or a failing test. The die outline is fixed with it at
 
 ## Open items
 
-- The top level is three times its size limit at synthesis (71,463 cells
-  against 24,000; plan 8,000). The engine's float solver, point pass and sums
-  take about 65,000 cells. Cutting it is an architecture change of the engine
-  and goes through the design review first.
-- The top's detailed routing has not finished. Run `layout-3` took the
-  top's own cells from 87,177 to 76,706 at global route, mostly hold
-  buffers, and moved long wires off M2 and M3, and its first two
-  iterations took 36 and 59 minutes at 8 threads against 85 and 127 in
-  `layout-2`. Until the top is routed it has no GDS and no
-  sign-off run, and neither have flat timing, insertion delay across the
-  levels, the top's IR drop, the hand-off views, the top's final scan shift
-  and its bus plan figures.
-- Insertion delay is still over the 350 ps allowed at the top. The
-  partition's own tree is now 131.6 to 226.8 ps, but most of the top's
-  registers sit behind clock gates, and the tree builder delays the free
-  registers to meet them, so the top's tree is about 360 ps deep
-  (`layout-3`).
-- With both corners loaded, the flow gives the generated AXI clocks the slow
-  corner's latency at the fast corner too. The flow's hold repair therefore
-  skips the AXI ports and the paths from `core_clk` into `axi_clk`, and
-  sign-off's figures at each corner decide (`layout-2`, `layout-3`).
-- The partition misses setup by 55 ps on paths from `rst_n` to the capture
-  unit's clock gates, the port skew by 3 ps and slew at 74 pins. A shorter
-  reset path into the partition and a repair stage after routing are the
-  next work (`signoff-2`).
+- The top level is three times its size limit (65,778 cells in its final
+  netlist against 24,000; plan 8,000). The engine's float solver, point
+  pass and sums take about 65,000 cells. Cutting it is an architecture
+  change of the engine and goes through the design review first.
+- Insertion delay is over the 350 ps allowed: the partitions' registers
+  reach 400 ps (the trunk to their pins and their own tree of up to
+  227 ps), and the top's registers are balanced to them (`signoff-3`). It
+  needs a shorter tree at both levels.
+- The tree builder put 21 delay buffers ahead of the clock mux's test
+  input, so in shift mode the AXI registers take the clock at 855 ps and
+  miss hold by up to 500 ps (`signoff-3`).
+- With both corners loaded, the flow gives the generated AXI clocks the
+  slow corner's latency at the fast corner too, so its hold repair skips
+  the AXI ports and the paths between `axi_clk` and `core_clk`. Sign-off
+  and flat timing find them at FF (-13.9 ps at the ports, -87.0 ps flat).
+  The repair stage after routing (`flow/scripts/eco.tcl`, `eco-1`) runs
+  on the partition; it has not been run on the top.
+- The top's VDD drop is 8.84% on the row next to `u_chain1`, whose rail
+  had no via west of the east column. The partition grid's halo is now
+  0.5 um, which connects it in a floorplan trial, for the next top run.
+- The top's RTL proof leaves 292 registers without a partner and finds
+  318 next states different, all in the engine, while the final netlist
+  equals the synthesised one (`signoff-3`).
+- The top's gate-level simulation fails from random starts on an
+  assertion in the partition's RTL that runs before reset reaches it; the
+  fix renumbers the partition's synthesised nets and lands with its next
+  rebuild (`signoff-3`).
+- The partition missed setup by 55 ps from `rst_n`, port skew by 3 ps and
+  slew at 74 pins in `signoff-2`; its reset budget and the repair stage
+  are in `layout-4`, which was running when this was written.
+- The bus plan is 20 figures off the routed databases and misses 6 buses
+  over 60 um; it is to be written again from the next routed run.
 - `signoff/pending` lists every check that fails, with its figure or cause.
 
 `runs/` holds the run table and a record of each run behind the figures
