@@ -90,7 +90,9 @@ Own checks
 What the misses come from
 -------------------------
 
-**Hold in shift mode.** The tree builder treats the clock mux's test input
+**Hold in shift mode.** The flow's constraints are those of the functional
+mode, where the mux's test input is cut, so the flow never times the shift
+clock of the AXI registers. The tree builder treats the mux's test input
 as a sink of the core tree and put 21 delay buffers (``u_clock_mux/
 delaybuf_4`` to ``delaybuf_24``, 17 ps each) ahead of it. In shift mode the
 AXI registers take ``core_clk`` through that input at 855 ps, while the core
@@ -149,6 +151,35 @@ Changes that followed
   reset pins listed as ``[[crossing]]`` entries of the reset scheme. The
   structure and crossings checks then passed (``--only
   structure,crossings``).
-Not done: the assertion change in ``rtl/table_read.sv``, the repair of
-the clock mux's test input, the top's repair stage after routing, and the
-DRC result.
+- ``flow/top/clock_balance.tcl``: after the tree, the delay buffers ahead
+  of the clock mux's test input are removed, and the input takes the core
+  tree net within 100 um whose arrival puts the AXI registers' shift clock
+  at the core registers' mean. Within 40 um there were only leaves, 119 ps
+  later than wanted. A trial of the top's tree stage on a copy of its placed
+  database (8 threads), timed in shift mode at SS with placement
+  parasitics:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure
+       - ``layout-3``
+       - trial
+     * - AXI registers' clock in shift mode, mean
+       - 713.0 ps
+       - 285.7 ps
+     * - core registers' clock, mean
+       - 326.4 ps
+       - 334.7 ps
+     * - worst hold in shift mode
+       - -262.3 ps
+       - +17.8 ps
+     * - hold buffers after the tree
+       - 2,314
+       - 2,411
+
+  The test input went to ``delaynet_59_core_clk``, 3 ps from the wanted
+  arrival.
+
+Not done: the assertion change in ``rtl/table_read.sv``, the top's repair
+stage after routing, and the DRC result.

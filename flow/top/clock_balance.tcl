@@ -270,3 +270,87 @@ while {$axi_arrival < $axi_mean - 5e-12 && $axi_added < $::env(BALANCE_BUFFER_LI
 }
 puts [format "Clock balance: s_axi_aclk port from %.0f to %.0f ps after %d delay buffers, registers on axi_clk at %.0f ps" \
   [expr {$start_arrival * 1e12}] [expr {$axi_arrival * 1e12}] $axi_added [expr {$axi_mean * 1e12}]]
+
+# The clock mux's test input
+# The tree builder takes the mux's test input for a sink of the core tree and
+# delays it to the core tree's latest sinks: 21 delay buffers put the AXI
+# registers' clock in shift mode at 855 ps, against about 240 ps at the core
+# registers that feed them, and 440 scan and data endpoints missed hold by up
+# to 500 ps (run signoff-3). The delay buffers go, and the input takes the
+# core tree net near the mux that brings the AXI registers' shift clock
+# nearest the core registers' mean.
+set mux [$block findInst u_clock_mux/u_mux]
+set test_input [$mux findITerm A1]
+set removed 0
+while 1 {
+  set net [$test_input getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match *delaybuf* [$driver getName]]} break
+  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} break
+  set source [[$driver findITerm A] getNet]
+  $test_input disconnect
+  $test_input connect $source
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+}
+estimate_parasitics -placement
+
+proc core_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times core_clk slow] || [dict exists $times axi_clk]} {
+    return ""
+  }
+  return [dict get $times core_clk slow]
+}
+
+# Delay from the mux's input to the AXI registers, as the functional clock
+# sees it. The means come first, because they bring the arrival times up to
+# date.
+set axi_mean [axi_register_mean]
+set core_mean [top_register_mean]
+set functional_pin [get_pins u_clock_mux/u_mux/B1]
+set functional_times [::clock_arrival::at_vertex [lindex [$functional_pin vertices] 0] rise]
+if {![dict exists $functional_times axi_clk slow]} {
+  error "clock_balance: axi_clk does not reach u_clock_mux/u_mux/B1 ($functional_times)"
+}
+set mux_to_registers [expr {$axi_mean - [dict get $functional_times axi_clk slow]}]
+set wanted [expr {$core_mean - $mux_to_registers}]
+
+# Buffered core tree nets within 100 um of the mux. Within 40 um there were
+# only leaves, 119 ps later than wanted.
+set reach [ord::microns_to_dbu 100]
+set best ""
+set best_error 1.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [[$driver getInst] getLocation] x y
+  if {abs($x - $mux_x) > $reach || abs($y - $mux_y) > $reach} continue
+  set arrival [core_arrival $driver]
+  if {$arrival eq ""} continue
+  if {abs($arrival - $wanted) < $best_error} {
+    set best $net
+    set best_error [expr {abs($arrival - $wanted)}]
+  }
+}
+if {$best eq ""} {
+  error "clock_balance: no core tree net within 100 um of the clock mux"
+}
+$test_input disconnect
+$test_input connect $best
+estimate_parasitics -placement
+puts [format "Clock balance: %d delay buffers taken off the clock mux's test input, now on %s, %.0f ps from the wanted %.0f ps" \
+  $removed [$best getName] [expr {$best_error * 1e12}] [expr {$wanted * 1e12}]]

@@ -133,7 +133,9 @@ review or a failing test. The die outline is fixed with it at
   needs a shorter tree at both levels.
 - The tree builder put 21 delay buffers ahead of the clock mux's test
   input, so in shift mode the AXI registers take the clock at 855 ps and
-  miss hold by up to 500 ps (`signoff-3`).
+  miss hold by up to 500 ps (`signoff-3`). The balance script now takes
+  them off and feeds the input from an earlier tree net; in a trial of the
+  tree stage, shift hold at SS went from -262.3 to +17.8 ps.
 - With both corners loaded, the flow gives the generated AXI clocks the
   slow corner's latency at the fast corner too, so its hold repair skips
   the AXI ports and the paths between `axi_clk` and `core_clk`. Sign-off
