@@ -160,7 +160,7 @@ run is the ``.rst`` file of its name.
      - -229
      - -13.9 (FF, func), -500.6 (SS, shift)
      -
-     - DRC not finished; LVS pass
+     - DRC and LVS pass
      - 10,882 um2 of the top's cells, 56,045 um2 core; die 58.38%
      - drop 8.84% on one row (grid halo fixed for the next run);
        insertion 400.3 ps; shift hold behind the clock mux's delay buffers

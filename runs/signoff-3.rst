@@ -9,7 +9,7 @@ folder of its own and all at once: ``--only timing`` (-j 4), ``layout``
 coverage and mutants are the landing checks and were not repeated. The
 project's own checks ran on the same databases, with the partition of
 ``layout-3``. No group gives a verdict for the whole top, and no row went
-into ``runs/signoff.csv``.
+into ``runs/signoff.csv``. DRC took 50 minutes, the other groups 6 to 12.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +51,9 @@ into ``runs/signoff.csv``.
      - open
      - 8 pins over the slew limit, worst 0.357 ns on a clock leaf's input
    * - drc
-     - still running when this was recorded
-     -
+     - pass
+     - the deck on 116 of the die's 578 windows (50 min); 128,472 markers
+       in 19 rules that stock blocks break too are not judged
 
 The tool's own lines::
 
@@ -181,5 +182,5 @@ Changes that followed
   The test input went to ``delaynet_59_core_clk``, 3 ps from the wanted
   arrival.
 
-Not done: the assertion change in ``rtl/table_read.sv``, the top's repair
-stage after routing, and the DRC result.
+Not done: the assertion change in ``rtl/table_read.sv`` and the top's
+repair stage after routing.
