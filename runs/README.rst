@@ -164,3 +164,23 @@ run is the ``.rst`` file of its name.
      - 10,882 um2 of the top's cells, 56,045 um2 core; die 58.38%
      - drop 8.84% on one row (grid halo fixed for the next run);
        insertion 400.3 ps; shift hold behind the clock mux's delay buffers
+   * - ``layout-4``
+     - partition to GDS with the reset budget moved, the scan ends kept and
+       the repair stage
+     - -3.3 (flow, after repair)
+     - -6.3
+     - +13.8 (FF, flow)
+     - 0
+     - 0 (router)
+     - 260 cells added and 40 resized by the repair
+     - slew pins 50 to 0; views and sign-off not run yet
+   * - ``signoff-4``
+     - ``signoff run`` on the partition of ``layout-4``
+     - -4.4 (SS, func)
+     - -10.5
+     - +13.8 (FF)
+     -
+     - pass
+     - 6,971 um2 of cells, 17,053 um2 core
+     - 24 checks pass; port skew (36.9 ps) and slew now pass; setup from
+       ``rst_n`` open

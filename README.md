@@ -24,9 +24,11 @@ both levels.*
 levels have been routed with no violations and run through `signoff run`:
 the partition in runs `layout-3` and `signoff-2`, the top on that
 partition's views in `layout-3` and `signoff-3`, where the top's checks ran
-in groups. The partition is being laid out again (`layout-4`) with a reset
-budget moved inside and the repair stage after routing (`eco-1`), and the
-top follows on its views.
+in groups. The partition was then laid out again (`layout-4`) with its
+reset budget moved inside and the repair stage after routing (`eco-1`),
+and its sign-off run (`signoff-4`) leaves only setup open, at -4.4 ps. The
+top has not yet been built on these views, so its figures below stand on
+the partition of `layout-3`.
 Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -42,16 +44,17 @@ Every miss stands in `signoff/pending` with its figure and cause.
 | partition cells at synthesis | plan 21,000, limit 63,000 | 45,685 | `layout-1` |
 | top cells | plan 8,000, limit 24,000 | **71,463 at synthesis, 65,778 in the final netlist without buffers and ties (over)** | `layout-1`, `signoff-3` |
 | die outline | about 2:1 at 53% | 338.04 x 169.02 um, 53.05% | `layout-1` |
-| partition setup at SS, func | met | **-54.6 ps, 42 endpoints, from `rst_n`** | `signoff-2` |
-| partition hold at FF | met | +9.8 ps | `signoff-2` |
+| partition setup at SS, func | met | **-4.4 ps, 5 endpoints, from `rst_n`** | `signoff-4` |
+| partition hold at FF | met | +13.8 ps | `signoff-4` |
+| partition slew, capacitance | within Liberty's limits | pass, 0 pins over | `signoff-4` |
 | top setup at SS, func | met | **-30.8 ps, 22 endpoints** (flat across both levels: -17.3 ps, 1 endpoint) | `signoff-3` |
 | top hold, func and shift | met | **-13.9 ps at FF in func (AXI inputs); -500.6 ps at SS in shift, behind the clock mux's test input** | `signoff-3` |
 | clock insertion delay | 350 ps, 420 ps through the divider | **core_clk up to 400.3 ps at SS, 4,729 pins over 350 ps**; axi_clk up to 340.4 ps and `s_axi_aclk` at 332.3 ps | `signoff-3`, `make clock-insertion` |
-| port-register skew, partition | at most 50 ps | **53.1 ps at SS, 5 of 504 registers** | `signoff-2` |
+| port-register skew, partition | at most 50 ps | 36.9 ps at FF, 0 of 508 registers over | `signoff-4` |
 | SLVT share of cells | at most 32% | partition 0.78%, top 2.30%, die 1.44% | `signoff-3`, `make utilization` |
-| static IR drop, partition | 0.5% (of the 3%) | 0.466% | `signoff-2` |
+| static IR drop, partition | 0.5% (of the 3%) | 0.466% | `signoff-4` |
 | static IR drop, top | 2.5% | **VDD 8.84% on one row next to a partition, every other row within 1.4%**; VSS 1.29% | `signoff-3` |
-| DRC, LVS, antennas, partition | clean | pass (LVS by trace; the kit has no antenna rules) | `signoff-2` |
+| DRC, LVS, antennas, partition | clean | pass (LVS by trace; the kit has no antenna rules) | `signoff-4` |
 | DRC, LVS, top | clean | pass (DRC on 116 of 578 windows, LVS by trace) | `signoff-3` |
 | power, sustained workload | | 136.4 mW, both partitions at their own 65.2 mW | `signoff-3` |
 | scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658; top 15 x 653 or 654 and 1 x 425; all 32 chains at the top's ports shift in the final netlists | `layout-3`, `signoff-3` |
@@ -152,9 +155,9 @@ review or a failing test. The die outline is fixed with it at
   assertion in the partition's RTL that runs before reset reaches it; the
   fix renumbers the partition's synthesised nets and lands with its next
   rebuild (`signoff-3`).
-- The partition missed setup by 55 ps from `rst_n`, port skew by 3 ps and
-  slew at 74 pins in `signoff-2`; its reset budget and the repair stage
-  are in `layout-4`, which was running when this was written.
+- The partition misses setup by 4.4 ps from `rst_n` into the capture
+  unit's clock gates, whose clock pins the tree reaches about 100 ps ahead
+  of the budget's reference register (`signoff-4`).
 - The bus plan is 20 figures off the routed databases and misses 6 buses
   over 60 um; it is to be written again from the next routed run.
 - `signoff/pending` lists every check that fails, with its figure or cause.
