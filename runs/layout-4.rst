@@ -81,5 +81,6 @@ The four endpoints left are a capture clock gate's enable (-3.3 ps) and
 three observation input registers (-2.2 ps at most). The worst path before
 the repair came from ``obs_q[4]``, no longer from ``rst_n``.
 
-Not yet run on this partition: its views, its sign-off run and the top on
-its views.
+``make scan-shift-chain`` on the final netlist shifts all 8 chains (34 s).
+The views were written, and the partition's sign-off run is ``signoff-4``.
+The top has not been built on these views yet.
