@@ -214,15 +214,19 @@ module table_read (
   assign out_slot = flags38.slot;
   assign out_marker = flags38.marker;
 
-  // Index register to interpolator input must stay at five cycles
+  // Index register to interpolator input must stay at five cycles. The check
+  // starts with the first reset, because a simulation from a random start
+  // runs a few cycles before the top's reset reaches this block.
   logic [4:0] valid_history;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_history <= '0;
+      reset_seen <= 1'b1;
     end else begin
       valid_history <= {valid_history[3:0], flags33.valid};
-      assert (flags38.valid == valid_history[4])
+      assert (!reset_seen || flags38.valid == valid_history[4])
         else $error("table_read: valid at stage 38 differs from stage 33 five cycles earlier");
     end
   end

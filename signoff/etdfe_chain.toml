@@ -65,7 +65,7 @@ output_ns = [0.0, 0.6]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = "out_*"

@@ -93,10 +93,11 @@ if {$shift} {
   budget_out $core [ports_named outputs {mem_*}] 600
 
   # Reset from the top's reset controller. Outside there is one register and
-  # its wire to the pin. Inside, the reset fans out across the block to the
-  # clock gates' enables, which are checked at the gates' own clock pins
-  # about 90 ps ahead of the mean arrival, so the block keeps 600 ps.
-  budget_in $core [get_ports rst_n] 400
+  # its wire to the pin, which the top met with 165 ps to spare (signoff-3).
+  # Inside, the reset fans out across the block to the clock gates' enables,
+  # which are checked at the gates' own clock pins about 100 ps ahead of the
+  # mean arrival, so the block keeps 650 ps.
+  budget_in $core [get_ports rst_n] 350
 
   # Predistorted samples out, to the east ports
   budget_out $core [ports_named outputs {out_*}] 750
