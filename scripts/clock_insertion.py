@@ -48,9 +48,9 @@ def main():
         print(f'clock_insertion: error {problem}')
         print('clock_insertion: FAIL')
         return 1
-    status, log, lines = results[(options.mode, options.corner)]
+    _, log, lines, _ = results[(options.mode, options.corner)]
     label = f'{options.mode} {options.corner}'
-    problems = flat_timing.session_errors(status, log, lines, label)
+    problems = flat_timing.session_errors(results[(options.mode, options.corner)], label)
     flat_timing.check_structure(lines, options, problems, label)
 
     # Sinks in ps: {clock: {pin: (kind, early, late)}}

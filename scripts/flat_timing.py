@@ -16,6 +16,8 @@ FAMILIES = {'AO': '211120', 'INVBUF': '220122', 'OA': '211120', 'SEQ': '220123',
 PHYSICAL_ONLY = re.compile(r'^(TAPCELL|FILLER|DECAP)')
 MACRO_CELL = re.compile(r'^\s*((?:fakeram|fakeregfile)\w*)\s+\S+\s*\(', re.M)
 ICG_CONDITION = re.compile(r'(timing_type : combinational\w*;\n)[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";\n')
+SPEF_BEGIN = 'parasitics begin'
+SPEF_END = 'parasitics end'
 
 
 # Each copy of the partition and its leaf cells, and cells without a timing view
@@ -34,23 +36,41 @@ foreach instance $::measure_instances {
 }
 dict for {cell count} $missing { puts "blackbox $cell $count" }
 
-# Unannotated drivers count only where their net has a load
-proc report_unannotated {} {
-  set loaded {}
-  foreach line [split [with_output_to_variable report_parasitic_annotation -report_unannotated] \n] {
-    if {![regexp {^\s+(\S+)$} $line -> name]} continue
-    set pin [sta::find_pin $name]
-    set loads [expr {$pin eq "NULL"}]
-    if {$pin ne "NULL"} {
-      foreach vertex [$pin vertices] {
-        set edges [$vertex out_edge_iterator]
-        while {[$edges has_next]} { if {[[$edges next] role] eq "wire"} { incr loads } }
+# Drivers without parasitics count only where their net has a load, partly annotated ones always
+proc loaded {pin} {
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
         $edges finish
+        return 1
       }
     }
-    if {$loads} { lappend loaded $name }
+    $edges finish
   }
-  puts "unannotated [llength $loaded] [expr {[llength $loaded] ? [lindex $loaded 0] : "-"}]"
+  return 0
+}
+
+proc report_unannotated {} {
+  with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+  set found {}
+  set kind ""
+  foreach line [split $report \n] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers\.$} $line -> kind]} {
+      dict set found $kind {}
+    } elseif {$kind ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$kind ne "unannotated" || $pin eq "NULL" || [loaded $pin]} { dict lappend found $kind $name }
+    }
+  }
+  foreach {kind label} {unannotated unannotated {partially unannotated} partial} {
+    if {![dict exists $found $kind]} {
+      puts "$label unknown -"
+      continue
+    }
+    set names [dict get $found $kind]
+    puts "$label [llength $names] [expr {[llength $names] ? [lindex $names 0] : "-"}]"
+  }
 }
 """
 
@@ -139,17 +159,6 @@ def ungated_copy(source, work):
     return target
 
 
-def divider(spef):
-    with open(spef) as text:
-        for number, line in enumerate(text):
-            match = re.match(r'\*DIVIDER\s+(\S)', line)
-            if match:
-                return match.group(1)
-            if number > 200:
-                break
-    raise Problem(f'no *DIVIDER in the header of {spef}')
-
-
 def tcl_list(items):
     return '{' + ' '.join('{' + item + '}' for item in items) + '}'
 
@@ -173,14 +182,16 @@ def session(options, mode, corner, folder):
 
     # Parasitics go in ahead of the SDC, whose port budgets ask for arrivals, and again after it,
     # because the timer keeps each net's reduced model from that first request and a later
-    # set_load does not reach it
+    # set_load does not reach it.
+    # read_spef maps the file's divider (|) itself. The netlists are flat, and a name such as
+    # u_regs/_2481_ holds its slash as a character, so setting the network's divider to the
+    # file's would leave every such net without parasitics.
     parasitics = []
     if top_spef:
-        parasitics.append(f'sta::set_path_divider {{{divider(top_spef)}}}')
+        parasitics.append(f'puts "{SPEF_BEGIN}"')
         parasitics.append(f'read_spef {{{top_spef}}}')
-        parasitics.append(f'sta::set_path_divider {{{divider(chain_spef)}}}')
         parasitics += [f'read_spef -path {instance} {{{chain_spef}}}' for instance in options.instances]
-        parasitics.append('sta::set_path_divider /')
+        parasitics.append(f'puts "{SPEF_END}"')
     lines += parasitics
 
     lines += [
@@ -226,12 +237,24 @@ def write_session(options, mode, corner, measure, settings):
 
 
 def run_session(script, threads):
+    """Runs one session. The SPEF reader's messages are counted and only the first is kept,
+    because a SPEF of another netlist gives millions of them."""
     log = os.path.join(os.path.dirname(script), 'session.log')
     with open(log, 'w') as output:
         status = subprocess.run(['sta', '-no_splash', '-no_init', '-threads', str(threads), '-exit', script],
                                 cwd=os.path.dirname(script), stdout=output, stderr=subprocess.STDOUT).returncode
+    lines, complaints, first, reading = [], 0, None, False
     with open(log) as text:
-        return status, log, text.read().splitlines()
+        for line in text:
+            line = line.rstrip('\n')
+            if line in (SPEF_BEGIN, SPEF_END):
+                reading = line == SPEF_BEGIN
+            if reading and re.match(r'^\s*(Warning|Error)\b', line):
+                complaints += 1
+                first = first or line.strip()
+                continue
+            lines.append(line)
+    return status, log, lines, (complaints, first)
 
 
 def run_all(options, plan, measure):
@@ -246,7 +269,7 @@ def run_all(options, plan, measure):
 
 
 def check_structure(lines, options, problems, label):
-    """Lines from flat_structure.tcl: each copy linked with its leaf cells, parasitics on every loaded net."""
+    """Lines from STRUCTURE: each copy linked with its leaf cells, parasitics on every loaded net."""
     copies = {}
     for line in lines:
         fields = line.split()
@@ -254,8 +277,12 @@ def check_structure(lines, options, problems, label):
             copies[fields[1]] = (fields[2], int(fields[3]))
         elif fields[:1] == ['blackbox'] and len(fields) == 3 and not PHYSICAL_ONLY.match(fields[1]):
             problems.append(f'{label}: {fields[2]} cells of {fields[1]} have no Liberty view')
-        elif fields[:1] == ['unannotated'] and len(fields) == 3 and int(fields[1]) > 0:
-            problems.append(f'{label}: {fields[1]} loaded nets without parasitics, first {fields[2]}')
+        elif fields[:1] in (['unannotated'], ['partial']):
+            if len(fields) != 3 or not fields[1].isdigit():
+                problems.append(f'{label}: unreadable parasitic annotation line {line}')
+            elif int(fields[1]) > 0:
+                what = 'loaded nets without' if fields[0] == 'unannotated' else 'nets with incomplete'
+                problems.append(f'{label}: {fields[1]} {what} parasitics, first driver {fields[2]}')
     for instance in options.instances:
         cell, leaves = copies.get(instance, ('missing', 0))
         if cell != options.block or leaves == 0:
@@ -264,12 +291,16 @@ def check_structure(lines, options, problems, label):
     if counts != [[str(len(options.instances))]]:
         problems.append(f'{label}: the top holds {counts} copies of {options.block}, '
                         f'and {len(options.instances)} are named')
-    if not any(line.startswith(('unannotated ', 'parasitics none')) for line in lines):
-        problems.append(f'{label}: no parasitic annotation report')
+    reports = [line.split()[0] for line in lines if line.startswith(('unannotated ', 'partial ', 'parasitics none'))]
+    if sorted(reports) not in (['partial', 'unannotated'], ['parasitics']):
+        problems.append(f'{label}: parasitic annotation reported as {reports or "nothing"}')
 
 
-def session_errors(status, log, lines, label):
+def session_errors(result, label):
+    status, log, lines, (complaints, first) = result
     problems = [f'{label}: {line.strip()}' for line in lines if re.match(r'^\s*Error\b', line)]
+    if complaints:
+        problems.append(f'{label}: {complaints} messages from the SPEF reader, first: {first}')
     if status != 0:
         problems.append(f'{label}: sta exited with {status} (log {log})')
     if 'session end' not in lines:
@@ -304,9 +335,9 @@ def main():
         return 1
 
     for mode, corner in plan:
-        status, log, lines = results[(mode, corner)]
+        _, log, lines, _ = results[(mode, corner)]
         label = f'{mode} {corner}'
-        problems += session_errors(status, log, lines, label)
+        problems += session_errors(results[(mode, corner)], label)
         check_structure(lines, options, problems, label)
         for check in checks[corner]:
             figure = [line.split() for line in lines if line.startswith(f'slack {check} ')]

@@ -35,10 +35,20 @@ define measure_must_fail
 	@echo "$(1): fails on its bad input as it must"
 endef
 
-measure-cases:
+# The top's SPEF with the net into the divider's clock buffer renamed, so that it matches no net
+build/measure/cases/measure_renamed_%.spef: $(MEASURE_TOP)/parasitics/%.spef
+	@mkdir -p $(@D)
+	sed 's|^\(\*[0-9]* u_divider/divided\)$$|\1_renamed|' $< >$@.tmp
+	grep -q 'u_divider/divided_renamed$$' $@.tmp
+	mv $@.tmp $@
+
+measure-cases: build/measure/cases/measure_renamed_SS.spef build/measure/cases/measure_renamed_FF.spef
 	$(call measure_must_fail,flat-timing,$(PYTHON) $(MEASURE_DIR)/flat_timing.py --top $(MEASURE_TOP) \
 	  --chain $(MEASURE_CHAIN) --top-spef $(MEASURE_CASES)/measure_truncated.spef --modes func --threads $(MEASURE_THREADS) \
 	  --work build/measure/cases/flat_timing,measure_truncated.spef line)
+	$(call measure_must_fail,flat-timing-renamed,$(PYTHON) $(MEASURE_DIR)/flat_timing.py --top $(MEASURE_TOP) \
+	  --chain $(MEASURE_CHAIN) --top-spef build/measure/cases/measure_renamed_CORNER.spef --modes func \
+	  --threads $(MEASURE_THREADS) --work build/measure/cases/flat_timing_renamed,net u_divider/divided_renamed not found)
 	$(call measure_must_fail,clock-insertion,$(PYTHON) $(MEASURE_DIR)/clock_insertion.py --top $(MEASURE_TOP) \
 	  --chain $(MEASURE_CHAIN) --chain-netlist $(MEASURE_CASES)/measure_chain_ports_only.v --threads $(MEASURE_THREADS) \
 	  --work build/measure/cases/clock_insertion,not a linked etdfe_chain)
