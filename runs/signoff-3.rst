@@ -184,3 +184,59 @@ Changes that followed
 
 Not done: the assertion change in ``rtl/table_read.sv`` and the top's
 repair stage after routing.
+
+Correction to the flat figures
+------------------------------
+
+The flat-timing and clock-insertion figures above were made by a check
+that set the network's path divider to the SPEF's. Every net whose flat
+name holds a slash (``u_regs/_2481_``) then found no parasitics, and its
+annotation report never ran, so it printed no misses. The -87.0 ps at FF
+was one of its results: ``axi_clk`` reached ``u_regs`` at 104.6 ps in
+place of 133.8 ps, and sign-off gives that path +31.4 ps. The check was
+corrected in commit ``ec6f9f9`` and run again on the same databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - corrected
+     - sign-off (top with views)
+   * - func setup, SS
+     - -17.3 ps
+     - -48.2 ps, 22 endpoints
+     - -30.8 ps, 22 endpoints
+   * - func hold, SS
+     - -24.1 ps
+     - -64.3 ps, 1 endpoint
+     - -63.3 ps, 1 endpoint
+   * - func hold, FF
+     - -87.0 ps, 1,768 endpoints
+     - -13.9 ps, 30 endpoints
+     - -13.9 ps, 28 endpoints
+   * - shift hold, SS
+     - -480.3 ps
+     - -509.6 ps, 440 endpoints
+     - -500.6 ps, 440 endpoints
+   * - shift hold, FF
+     - -326.1 ps
+     - -344.2 ps, 468 endpoints
+     - -341.2 ps, 466 endpoints
+   * - core_clk insertion, SS
+     - 400.3 ps, 4,729 pins over 350
+     - 428.4 ps, 12,207 pins over 350
+     -
+   * - axi_clk insertion, SS
+     - 236.1 to 340.4 ps
+     - 288.2 to 406.2 ps
+     - 406.2 ps at ``u_regs/mem_wdata[27]``
+   * - ``s_axi_aclk`` port, SS
+     - 332.3 ps
+     - 386.0 ps
+     - 386.0 ps
+
+The worst flat setup path runs from ``scan_in[1]`` to a flop inside
+``u_chain0``, where sign-off stops at the partition pin with -19.2 ps.
+Hold at FF in the functional mode is therefore the AXI inputs alone, and
+the paragraph on hold at FF above is wrong about the engine.
