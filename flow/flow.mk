@@ -182,10 +182,8 @@ $(1)-eco: $(FLOW_BUILD)/$(1)/eco.odb
 $(1)-final: $(FLOW_BUILD)/$(1)/final.odb
 endef
 
-# The repair stage has not been run on the top yet, so the top's final stage
-# reads its routed database
 $(eval $(call flow_back_end,chain,eco))
-$(eval $(call flow_back_end,top,route))
+$(eval $(call flow_back_end,top,eco))
 
 # Setup at SS on the placed databases
 .PHONY: chain-timing top-timing

@@ -41,6 +41,9 @@ proc read_timing {spef} {
   read_parasitics $spef
   set ::clock_tree_built 1
   log_cmd read_sdc $::env(LEVEL_SDC)
+  if {[env_var_exists_and_non_empty ECO_SDC_TCL]} {
+    source $::env(ECO_SDC_TCL)
+  }
   set_propagated_clock [all_clocks]
   read_parasitics $spef
 }
@@ -63,7 +66,7 @@ proc report_figures {label} {
   puts [format "%s: pins over the slew limit %d, over the capacitance limit %d" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
-  set file $::env(REPORTS_DIR)/5_eco_[string tolower [lindex $label 0]].rpt
+  set file $::env(REPORTS_DIR)/5_eco_[string tolower [lindex $label 0]]_[join $::env(CORNERS) _].rpt
   report_checks -path_delay max -group_path_count 5 -format end > $file
   report_checks -path_delay min -group_path_count 5 -format end >> $file
   report_check_types -max_slew -max_capacitance -violators -max_count 50 >> $file
@@ -147,10 +150,15 @@ proc upsize_drivers {nets} {
 # router needs about 13 GB on top of whatever its session already holds.
 proc session {step args} {
   set ::env(ECO_STEP) [list $step {*}$args]
+  set corners $::env(CORNERS)
+  if {[info exists ::session_corners]} {
+    set ::env(CORNERS) $::session_corners
+  }
   set openroad [expr {[env_var_exists_and_non_empty OPENROAD_EXE] ? $::env(OPENROAD_EXE) : "openroad"}]
   log_cmd exec $openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     $::script >@ stdout 2>@ stderr
   unset ::env(ECO_STEP)
+  set ::env(CORNERS) $corners
 }
 
 set script [file normalize [info script]]
@@ -183,7 +191,7 @@ if {$step eq "extract"} {
 
 # Repair and placement
 if {$step eq "repair"} {
-  lassign $arguments input spef placed
+  lassign $arguments input spef placed repairs
   read_design $input
   if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
     source $::env(FASTROUTE_TCL)
@@ -219,7 +227,9 @@ if {$step eq "repair"} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
-  repair_design_helper
+  if {"design" in $repairs} {
+    repair_design_helper
+  }
 
   # On a routed design repair_timing switches to its detailed-routing
   # parasitics, and then crashed in the global router (SIGSEGV in
@@ -234,9 +244,15 @@ if {$step eq "repair"} {
   # fine with placement estimates and left 14 pins at up to 340 ps once the
   # new wires were extracted.
   try {
-    repair_timing_helper -setup -skip_buffer_removal
-    repair_design_helper
-    repair_timing_helper -hold
+    if {"setup" in $repairs} {
+      repair_timing_helper -setup -skip_buffer_removal
+    }
+    if {"design" in $repairs} {
+      repair_design_helper
+    }
+    if {"hold" in $repairs} {
+      repair_timing_helper -hold
+    }
   } finally {
     rename design_is_routed {}
     rename routed_check design_is_routed
@@ -246,7 +262,10 @@ if {$step eq "repair"} {
   # repair_design passed over some nets, such as an INVx1 driving 18 loads
   # at 321 ps. Their drivers go one size up, for nets over the limit as
   # extracted before the repair and as estimated after it.
-  set nets [lsort -unique [concat $extracted_slew [slew_violator_nets]]]
+  set nets {}
+  if {"design" in $repairs} {
+    set nets [lsort -unique [concat $extracted_slew [slew_violator_nets]]]
+  }
   for {set round 1} {$round <= 3 && [llength $nets] > 0} {incr round} {
     set sized [upsize_drivers $nets]
     puts "Sizing round $round: [llength $nets] nets over the slew limit, $sized drivers sized up"
@@ -578,6 +597,15 @@ if {$step eq "report"} {
   exit
 }
 
+# Figures at the corners of this session
+if {$step eq "figures"} {
+  lassign $arguments routed spef
+  read_design $routed
+  read_timing $spef
+  report_figures "After repair"
+  exit
+}
+
 if {$step ne ""} {
   error "unknown ECO_STEP $step"
 }
@@ -617,17 +645,40 @@ file delete -force $output $output_sdc
 
 # Steps
 set objects $::env(OBJECTS_DIR)
-foreach file {5_eco_before.spef 5_eco_placed.odb 5_eco_routed.odb 5_eco_after.spef 5_eco.sdc} {
-  file delete -force $objects/$file
+foreach file [glob -nocomplain $objects/5_eco_*.spef $objects/5_eco_*.odb $objects/5_eco.sdc] {
+  file delete -force $file
 }
-session extract $input $objects/5_eco_before.spef
-session repair $input $objects/5_eco_before.spef $objects/5_eco_placed.odb
-session route $objects/5_eco_placed.odb $objects/5_eco_routed.odb
-session extract $objects/5_eco_routed.odb $objects/5_eco_after.spef
-session report $objects/5_eco_routed.odb $objects/5_eco_after.spef $objects/5_eco.sdc
+
+# Rounds of repair, each with the corners that it loads and what it repairs.
+# One round with every corner serves unless a generated clock is timed
+# across corners (ECO_ROUNDS).
+set rounds [list [list $::env(CORNERS) {design setup hold}]]
+if {[env_var_exists_and_non_empty ECO_ROUNDS]} {
+  set rounds $::env(ECO_ROUNDS)
+}
+set database $input
+set number 0
+foreach round $rounds {
+  lassign $round ::session_corners repairs
+  set name [expr {[llength $rounds] > 1 ? "5_eco_[incr number]" : "5_eco"}]
+  set spef $objects/${name}_before.spef
+  session extract $database $spef
+  session repair $database $spef $objects/${name}_placed.odb $repairs
+  session route $objects/${name}_placed.odb $objects/${name}_routed.odb
+  set database $objects/${name}_routed.odb
+}
+unset ::session_corners
+session extract $database $objects/5_eco_after.spef
+session report $database $objects/5_eco_after.spef $objects/5_eco.sdc
+if {[env_var_exists_and_non_empty ECO_ROUNDS]} {
+  foreach ::session_corners $::env(CORNERS) {
+    session figures $database $objects/5_eco_after.spef
+  }
+  unset ::session_corners
+}
 
 # Result
-file copy -force $objects/5_eco_routed.odb $output.part
+file copy -force $database $output.part
 file rename -force $output.part $output
 file copy -force $objects/5_eco.sdc $output_sdc.part
 file rename -force $output_sdc.part $output_sdc

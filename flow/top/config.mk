@@ -133,3 +133,11 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/top/final_rc.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top/grt_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 \
   -allow_congestion -verbose
+
+# Repair after routing (flow/scripts/eco.tcl)
+# Each round loads one corner. With both loaded, OpenSTA gives axi_clk the
+# slow corner's latency at the fast one too, which is why the flow's
+# constraints cut hold at the AXI ports and from core_clk into axi_clk;
+# flow/top/eco_sdc.tcl lifts those cuts in a session of one corner.
+export ECO_ROUNDS = {slow {design setup hold}} {fast hold}
+export ECO_SDC_TCL = $(FLOW_DIR)/top/eco_sdc.tcl

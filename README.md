@@ -112,8 +112,9 @@ Flow targets, each keeping its database under `build/flow/LEVEL/` and running
 again only when the content of its inputs changes: `chain-synth`,
 `chain-floorplan`, `chain-place`, `chain-cts`, `chain-grt`, `chain-route`,
 `chain-eco` (the repair after routing), `chain-final`, `chain-views`, and
-the same for `top` without views, where `top-final` still reads the routed
-database and not the repaired one.
+the same for `top` without views. The top's repair runs in two rounds of
+one corner each (slow, then fast), because its generated AXI clocks are
+timed wrongly with both corners loaded.
 `make handoff` writes the top's hand-off views into `build/handoff/`, and
 `make top-power-sources` the bump feed points for the top's drop analysis.
 `make cases` regenerates the test cases.
