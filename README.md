@@ -47,9 +47,9 @@ Every miss stands in `signoff/pending` with its figure and cause.
 | partition setup at SS, func | met | **-4.4 ps, 5 endpoints, from `rst_n`** | `signoff-4` |
 | partition hold at FF | met | +13.8 ps | `signoff-4` |
 | partition slew, capacitance | within Liberty's limits | pass, 0 pins over | `signoff-4` |
-| top setup at SS, func | met | **-30.8 ps, 22 endpoints** (flat across both levels: -17.3 ps, 1 endpoint) | `signoff-3` |
+| top setup at SS, func | met | **-30.8 ps, 22 endpoints** (flat across both levels: -48.2 ps, 22 endpoints) | `signoff-3` |
 | top hold, func and shift | met | **-13.9 ps at FF in func (AXI inputs); -500.6 ps at SS in shift, behind the clock mux's test input** | `signoff-3` |
-| clock insertion delay | 350 ps, 420 ps through the divider | **core_clk up to 400.3 ps at SS, 4,729 pins over 350 ps**; axi_clk up to 340.4 ps and `s_axi_aclk` at 332.3 ps | `signoff-3`, `make clock-insertion` |
+| clock insertion delay | 350 ps, 420 ps through the divider | **core_clk up to 428.4 ps at SS, 12,207 pins over 350 ps**; axi_clk up to 406.2 ps and `s_axi_aclk` at 386.0 ps | `signoff-3`, `make clock-insertion` |
 | port-register skew, partition | at most 50 ps | 36.9 ps at FF, 0 of 508 registers over | `signoff-4` |
 | SLVT share of cells | at most 32% | partition 0.78%, top 2.30%, die 1.44% | `signoff-3`, `make utilization` |
 | static IR drop, partition | 0.5% (of the 3%) | 0.466% | `signoff-4` |
@@ -132,7 +132,7 @@ review or a failing test. The die outline is fixed with it at
   pass and sums take about 65,000 cells. Cutting it is an architecture
   change of the engine and goes through the design review first.
 - Insertion delay is over the 350 ps allowed: the partitions' registers
-  reach 400 ps (the trunk to their pins and their own tree of up to
+  reach 428 ps (the trunk to their pins and their own tree of up to
   227 ps), and the top's registers are balanced to them (`signoff-3`). It
   needs a shorter tree at both levels.
 - The tree builder put 21 delay buffers ahead of the clock mux's test
@@ -143,9 +143,10 @@ review or a failing test. The die outline is fixed with it at
 - With both corners loaded, the flow gives the generated AXI clocks the
   slow corner's latency at the fast corner too, so its hold repair skips
   the AXI ports and the paths between `axi_clk` and `core_clk`. Sign-off
-  and flat timing find them at FF (-13.9 ps at the ports, -87.0 ps flat).
-  The repair stage after routing (`flow/scripts/eco.tcl`, `eco-1`) runs
-  on the partition; it has not been run on the top.
+  and flat timing find hold misses at FF at the AXI inputs only (-13.9 ps,
+  `signoff-3`). The repair stage after routing (`flow/scripts/eco.tcl`)
+  now runs on the top in two rounds of one corner each, with those cuts
+  lifted. Its routing step has not yet run on the top.
 - The top's VDD drop is 8.84% on the row next to `u_chain1`, whose rail
   had no via west of the east column. The partition grid's halo is now
   0.5 um, which connects it in a floorplan trial, for the next top run.
