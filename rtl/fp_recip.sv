@@ -37,12 +37,19 @@ module fp_recip (
   assign power_of_two = operand[22:0] == 23'd0;
   assign exponent_out = power_of_two ? (9'd254 - {1'b0, exponent}) : (9'd253 - {1'b0, exponent});
 
+  // We store m without its leading one, and 3m, 5m and 7m without the low bits
+  // they share with m. Synthesis removes such flops as constants or copies,
+  // and the RTL check then finds no partner for them.
   logic        active;
   logic [2:0]  count;
-  logic [23:0] divisor;
-  logic [25:0] divisor_triple;
-  logic [26:0] divisor_five;
-  logic [26:0] divisor_seven;
+  logic [22:0] divisor;
+  logic [25:1] divisor_triple;
+  logic [26:2] divisor_five;
+  logic [26:1] divisor_seven;
+  logic [23:0] multiple_one;
+  logic [25:0] multiple_three;
+  logic [26:0] multiple_five;
+  logic [26:0] multiple_seven;
   logic [23:0] remainder;
   logic [19:0] quotient;
   logic        sign_q;
@@ -57,14 +64,19 @@ module fp_recip (
   logic [2:0]  digit;
   logic [23:0] remainder_next;
 
+  assign multiple_one   = {1'b1, divisor};
+  assign multiple_three = {divisor_triple, divisor[0]};
+  assign multiple_five  = {divisor_five, divisor[1:0]};
+  assign multiple_seven = {divisor_seven, divisor[0]};
+
   assign eight   = {remainder, 3'b000};
-  assign less[1] = {1'b0, eight} - {4'd0, divisor};
-  assign less[2] = {1'b0, eight} - {3'd0, divisor, 1'b0};
-  assign less[3] = {1'b0, eight} - {2'd0, divisor_triple};
-  assign less[4] = {1'b0, eight} - {2'd0, divisor, 2'b00};
-  assign less[5] = {1'b0, eight} - {1'b0, divisor_five};
-  assign less[6] = {1'b0, eight} - {1'b0, divisor_triple, 1'b0};
-  assign less[7] = {1'b0, eight} - {1'b0, divisor_seven};
+  assign less[1] = {1'b0, eight} - {4'd0, multiple_one};
+  assign less[2] = {1'b0, eight} - {3'd0, multiple_one, 1'b0};
+  assign less[3] = {1'b0, eight} - {2'd0, multiple_three};
+  assign less[4] = {1'b0, eight} - {2'd0, multiple_one, 2'b00};
+  assign less[5] = {1'b0, eight} - {1'b0, multiple_five};
+  assign less[6] = {1'b0, eight} - {1'b0, multiple_three, 1'b0};
+  assign less[7] = {1'b0, eight} - {1'b0, multiple_seven};
 
   // The differences that fit form a thermometer code, so the last one wins
   always_comb begin
@@ -87,10 +99,10 @@ module fp_recip (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      divisor        <= significand;
-      divisor_triple <= triple;
-      divisor_five   <= fivefold;
-      divisor_seven  <= sevenfold;
+      divisor        <= operand[22:0];
+      divisor_triple <= triple[25:1];
+      divisor_five   <= fivefold[26:2];
+      divisor_seven  <= sevenfold[26:1];
       remainder      <= 24'h80_0000;
       quotient       <= 20'd0;
       sign_q         <= operand[31];

@@ -140,15 +140,18 @@ module ls_memory_access (
 
   always_ff @(posedge field_clk) begin
     chain_q <= mem_chain;
-    capture_q <= mem_capture;
     word_q <= mem_word;
     read_capture <= mem_capture;
     read_bank <= {mem_index[6], mem_index[0]};
     read_addr <= mem_capture ? mem_index[7:0] : {mem_index[9:7], mem_index[5:1]};
-    write_bank <= {mem_index[6], mem_index[0]};
     write_addr <= {mem_index[9:7], mem_index[5:1]};
     write_data <= {staged_q, mem_wdata[16:0]};
   end
+
+  // The capture flag and the bank are held once for reads and writes, since
+  // synthesis merges copies and the RTL check then finds no partner for them
+  assign capture_q = read_capture;
+  assign write_bank = read_bank;
 
   // I half of a table write, shared by both chains
   logic staged_clk;

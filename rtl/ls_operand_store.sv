@@ -295,12 +295,14 @@ module ls_operand_store (
     x_odd  <= x_broadcast_q ? x_word : x_pair_data[63:32];
   end
 
-  // Read port z
-  logic [7:0]           z_diagonal_pick;
-  logic [MAX_BANKS-1:0] z_factor_pick [8];
-  logic [7:0]           z_rhs_pick;
-  logic [31:0]          z_word;
-  logic [31:0]          z_rhs_odd;
+  // Read port z. The factor picks are a packed array, because an unpacked one
+  // becomes a memory that synthesis widens and renumbers, and the RTL check
+  // then pairs the wrong flops.
+  logic [7:0]                z_diagonal_pick;
+  logic [7:0][MAX_BANKS-1:0] z_factor_pick;
+  logic [7:0]                z_rhs_pick;
+  logic [31:0]               z_word;
+  logic [31:0]               z_rhs_odd;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin

@@ -157,8 +157,11 @@ module ls_points #(
   logic [D2_WIDTH-1:0] second_sum;
   logic [D2_WIDTH-1:0] second_carry;
 
+  // D_0 has no even part and fits 29 bits, so N extends it from bit 28. Bit 29
+  // only copies the sign and is left unread, because synthesis merges such a
+  // copy away and the RTL check then finds no partner for it.
   for (genvar k = 0; k < 4; k++) begin : g_extend
-    assign n_d[k] = N_WIDTH'(d_q[k]);
+    assign n_d[k] = (k == 0) ? N_WIDTH'($signed(d_q[k][28:0])) : N_WIDTH'(d_q[k]);
     assign first_d[k] = D1_WIDTH'(d_q[k]);
     assign second_d[k] = D2_WIDTH'(d_q[k]);
   end
@@ -442,13 +445,21 @@ module ls_points #(
   logic       out_clk;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_valid <= 1'b0;
+    if (rst)
       write_valid <= 1'b0;
-    end else begin
-      stage_valid <= active;
+    else
       write_valid <= (LANES == 2) ? stage_valid : active;
+  end
+
+  if (LANES == 2) begin : g_two_stages
+    always_ff @(posedge clk) begin
+      if (rst)
+        stage_valid <= 1'b0;
+      else
+        stage_valid <= active;
     end
+  end else begin : g_one_stage
+    assign stage_valid = write_valid;
   end
 
   clock_gate u_out_gate (

@@ -200,10 +200,15 @@ module ls_solver (
     .reciprocal      (reciprocal)
   );
 
-  // Operand selects, decoded a stage early into one-hot copies for each lane
+  // Operand selects, decoded a stage early into one-hot form. Both lanes share
+  // one set, because synthesis merges copies for each lane and the RTL check
+  // then finds no partner for the copies it removed.
   logic [2:0] multiplicand_next;
   logic [5:0] multiplier_next;
   logic [2:0] addend_next;
+  logic [2:0] multiplicand_select;
+  logic [5:0] multiplier_select;
+  logic [2:0] addend_select;
 
   assign multiplicand_next = {word_fetch.x_select == X_CONVERTED, word_fetch.x_select == X_SUM,
                               word_fetch.x_select == X_STORE};
@@ -215,26 +220,23 @@ module ls_solver (
                               word_addend.kind != KIND_RIDGE && word_addend.y_sum,
                               word_addend.kind != KIND_RIDGE && !word_addend.y_sum};
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      multiplicand_select <= '0;
+      multiplier_select   <= '0;
+      addend_select       <= '0;
+    end else begin
+      multiplicand_select <= multiplicand_next;
+      multiplier_select   <= multiplier_next;
+      addend_select       <= addend_next;
+    end
+  end
+
   // Lanes: lane 0 takes even columns and real parts, lane 1 odd columns and imaginary parts
   for (genvar n = 0; n < 2; n++) begin : g_lane
-    logic [2:0]  multiplicand_select;
-    logic [5:0]  multiplier_select;
-    logic [2:0]  addend_select;
     logic [31:0] multiplicand;
     logic [31:0] multiplier;
     logic [31:0] addend;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        multiplicand_select <= '0;
-        multiplier_select   <= '0;
-        addend_select       <= '0;
-      end else begin
-        multiplicand_select <= multiplicand_next;
-        multiplier_select   <= multiplier_next;
-        addend_select       <= addend_next;
-      end
-    end
 
     assign multiplicand = ({32{multiplicand_select[0]}} & x_fetched[n])
                           | ({32{multiplicand_select[1]}} & sum[n])
