@@ -295,21 +295,21 @@ module ls_operand_store (
     x_odd  <= x_broadcast_q ? x_word : x_pair_data[63:32];
   end
 
-  // Read port z. The factor picks are a packed array, because an unpacked one
-  // becomes a memory that synthesis widens and renumbers, and the RTL check
-  // then pairs the wrong flops.
-  logic [7:0]                z_diagonal_pick;
-  logic [7:0][MAX_BANKS-1:0] z_factor_pick;
-  logic [7:0]                z_rhs_pick;
-  logic [31:0]               z_word;
-  logic [31:0]               z_rhs_odd;
+  // Read port z. The factor picks are one vector, row by row, because an
+  // unpacked array becomes a memory that synthesis widens and renumbers, and
+  // the RTL check then pairs the wrong flops.
+  logic [7:0]             z_diagonal_pick;
+  logic [8*MAX_BANKS-1:0] z_factor_pick;
+  logic [7:0]             z_rhs_pick;
+  logic [31:0]            z_word;
+  logic [31:0]            z_rhs_odd;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       z_diagonal_pick[i] <= z_space == 2'(Z_DIAGONAL) && z_row == 3'(i);
       for (int b = 0; b < MAX_BANKS; b++)
-        z_factor_pick[i][b] <= z_space == 2'(Z_FACTOR) && z_row == 3'(i) && i > 0 && b < banks_of(i)
-                               && 32'(z_step) % banks_of(i) == b;
+        z_factor_pick[i*MAX_BANKS+b] <= z_space == 2'(Z_FACTOR) && z_row == 3'(i) && i > 0
+                                        && b < banks_of(i) && 32'(z_step) % banks_of(i) == b;
       z_rhs_pick[i]      <= z_space == 2'(Z_RHS) && z_row == 3'(i);
     end
   end
@@ -320,7 +320,7 @@ module ls_operand_store (
     for (int i = 0; i < 8; i++) begin
       z_word    = z_word | ({32{z_diagonal_pick[i]}} & matrix[i][i]) | ({32{z_rhs_pick[i]}} & rhs[i][0]);
       for (int b = 0; b < MAX_BANKS; b++)
-        z_word = z_word | ({32{z_factor_pick[i][b]}} & factor[i][b]);
+        z_word = z_word | ({32{z_factor_pick[i*MAX_BANKS+b]}} & factor[i][b]);
       z_rhs_odd = z_rhs_odd | ({32{z_rhs_pick[i]}} & rhs[i][1]);
     end
   end
