@@ -184,3 +184,25 @@ run is the ``.rst`` file of its name.
      - 6,971 um2 of cells, 17,053 um2 core
      - 24 checks pass; port skew (36.9 ps) and slew now pass; setup from
        ``rst_n`` open
+   * - ``eco-2``
+     - repair after routing in rounds of one corner, trials on copies of
+       routed databases
+     - top +0.4 (placement estimate, slow round)
+     -
+     - top +14.4 (SS, estimate)
+     -
+     -
+     - top 22 cells added, 14 resized
+     - routing of the repaired top stopped at its 16 GB cap; the top's
+       repair can only run after its own routing
+   * - ``layout-5``
+     - top on the partition of ``layout-4`` to GDS, ``signoff run`` cut
+       short
+     - -28.4 (SS, func, routed, before repair)
+     -
+     - -70.0 (SS, func), -14.2 (FF, func), -66.5 (SS, shift)
+     -
+     - 0 (router)
+     - 178,046 cells of both levels
+     - shift hold behind the clock mux fixed (-500.6 to -66.5 ps); logs and
+       database lost with the machine, drop and DRC not known

@@ -12,7 +12,7 @@ with its ten SRAM macros, hardened once and placed twice, and `etdfe_top`.
 
 ![etdfe_top after routing](doc/images/etdfe_top_final.png)
 
-*The die after routing (run `layout-3`), 338.04 x 169.02 um, cells only:
+*The die after routing (run `layout-5`), 338.04 x 169.02 um, cells only:
 `u_chain0` north and `u_chain1` south (mirrored), each with its SRAM row
 along the spine and its I/Q delay memory in the west third, the engine in
 the spine and the register file and clock root in the east column. Made by
