@@ -206,3 +206,22 @@ run is the ``.rst`` file of its name.
      - 178,046 cells of both levels
      - shift hold behind the clock mux fixed (-500.6 to -66.5 ps); logs and
        database lost with the machine, drop and DRC not known
+   * - ``layout-6``
+     - partition to GDS with 350 ps of the reset cycle outside
+     - -15.0 (flow, after repair, from ``scan_en``)
+     - -147.5
+     - +10.1 (FF, flow)
+     - 0
+     - 0 (router)
+     - 45,685 cells at synthesis, 330 cells added by the repair
+     - the repair timed ``scan_en`` paths that sign-off does not
+   * - ``signoff-6``
+     - ``signoff run`` on the partition of ``layout-6``
+     - -1.9 (SS, func)
+     - -2.3
+     - +10.5 (FF)
+     -
+     - pass
+     - 6,972 um2 of cells, 17,053 um2 core
+     - 26 checks pass; the reset paths now pass, two observation inputs
+       open
