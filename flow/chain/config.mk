@@ -94,6 +94,7 @@ export UNBUFFERED_PORTS = core_clk
 # leaves take 40 sinks within 30 um, and the clock gates are clustered alike
 # (run clock-1). CTS_ARGS replaces the separate settings.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 40 -sink_clustering_max_diameter 30 \
@@ -102,7 +103,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # Leaves wider than this are split in two after the tree is built, and each
 # pair of facing SRAM clock pins gets a buffer of its own
 export CLOCK_LEAF_SPAN = 45
-export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
+export CLOCK_GATE_FANOUT = 8
+export SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
 export SRAM_CLOCK_PINS = clk rclk wclk
 export TRUNK_CLOCK_PINS =
 export SKIP_CTS_REPAIR_TIMING = 1

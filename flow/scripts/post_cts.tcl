@@ -22,6 +22,11 @@ proc net_driver {net} {
   return ""
 }
 
+# A root is fed from the port
+proc is_root {inst} {
+  return [expr {[net_driver [[$inst findITerm A] getNet]] eq ""}]
+}
+
 # The builder puts a root of its own ahead of the register tree when the
 # clock gates get a tree apart. It only adds delay, so its loads are moved to
 # its input and it is removed.
@@ -39,12 +44,49 @@ foreach inst [$block getInsts] {
   odb::dbNet_destroy $output
 }
 
+# Clock gates drive their own trees
+# The builder gives each clock gate a tree of its own whose root buffer stands
+# beside the gate, about 25 ps at SS for nothing once the gate is as strong
+# as a tree buffer (CLOCK_GATE_CELL). That buffer's loads move to the gate's
+# output and it is removed, where the gate then drives at most
+# CLOCK_GATE_FANOUT loads.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set gate_roots 0
+foreach inst [$block getInsts] {
+  if {![is_clock_buffer $inst]} continue
+  set input [[$inst findITerm A] getNet]
+  set driver [net_driver $input]
+  if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+  if {[llength [net_loads $input]] != 1} continue
+  set output [[$inst findITerm Y] getNet]
+  set loads [net_loads $output]
+  if {[llength $loads] > $::env(CLOCK_GATE_FANOUT)} continue
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr gate_roots
+}
+puts "Clock gate tree roots removed: $gate_roots"
+
 # Wide clock nets are split in two, with a buffer at the centre of each
 # part, both fed from the driver's input. A leaf wider than CLOCK_LEAF_SPAN
 # is split at its median along the longer side, because the builder leaves
 # some leaves over 100 um wide. A branch is split where its loads leave a gap
 # wider than that: a branch buffer legalized into an SRAM pin channel had
-# leaves 30 um west and 100 um east of it, which came 100 ps late.
+# leaves 30 um west and 100 um east of it, which came 100 ps late. A root
+# stays whole, because its copy would load the port with a long wire.
 set span [ord::microns_to_dbu $::env(CLOCK_LEAF_SPAN)]
 proc clock_nets {} {
   set nets {}
@@ -83,6 +125,9 @@ proc centre {loads} {
 # Split in two where wider than the span, or give no answer
 proc split_net {entry span} {
   lassign $entry net driver loads leaf
+  if {[is_root [$driver getInst]]} {
+    return 0
+  }
   set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
   set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
   set width [expr {[lindex $xs end] - [lindex $xs 0]}]
@@ -117,8 +162,14 @@ proc split_net {entry span} {
   set block [ord::get_db_block]
   set inst [$driver getInst]
   set master [$inst getMaster]
-  set buffer [odb::dbInst_create $block $master "[$inst getName]_split"]
-  set branch [odb::dbNet_create $block "[$net getName]_split"]
+  set suffix split
+  set count 1
+  while {[$block findInst "[$inst getName]_$suffix"] ne "NULL" || [$block findNet "[$net getName]_$suffix"] ne "NULL"} {
+    incr count
+    set suffix split$count
+  }
+  set buffer [odb::dbInst_create $block $master "[$inst getName]_$suffix"]
+  set branch [odb::dbNet_create $block "[$net getName]_$suffix"]
   $branch setSigType CLOCK
   [$buffer findITerm A] connect [[$inst findITerm A] getNet]
   [$buffer findITerm Y] connect $branch
@@ -162,6 +213,9 @@ puts "Clock nets wider than $::env(CLOCK_LEAF_SPAN) um split: $split_leaves leav
 # channel, or both clocks of the I/Q delay memory) share a buffer of their
 # own, fed from the net that feeds the nearest register leaf. On a register
 # leaf they had been about fifty registers' load, and set the worst clock slew.
+# The buffer stands at its pins, so that the long wire is the one into its
+# input: 30 um of wire into the 50 fF of two SRAM clock pins took 41 ps at SS
+# from a buffer beside the leaf.
 set pair_distance [ord::microns_to_dbu 15]
 set groups {}
 set remaining $::held_clock_pins
@@ -219,8 +273,6 @@ foreach group $groups {
 
   # The nearest driver of a leaf that clocks registers
   set feed [$block findNet $net_name]
-  set near_x $sum_x
-  set near_y $sum_y
   set nearest inf
   foreach net [tree_nets $feed] {
     set driver [net_driver $net]
@@ -237,8 +289,6 @@ foreach group $groups {
     if {$distance < $nearest} {
       set nearest $distance
       set feed [[[$driver getInst] findITerm A] getNet]
-      set near_x $dx
-      set near_y $dy
     }
   }
 
@@ -248,7 +298,7 @@ foreach group $groups {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {int($near_x) - [$master getWidth]}] [expr {int($near_y) - [$master getHeight] / 2}]
+  $buffer setLocation [expr {int($sum_x) - [$master getWidth] / 2}] [expr {int($sum_y) - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   set names {}
   foreach held $group {

@@ -96,12 +96,14 @@ export UNBUFFERED_PORTS = core_clk
 # 30 um, clock gates clustered alike, then wide nets split and the scan
 # chains put in clock leaf order (flow/scripts/post_cts.tcl)
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 40 -sink_clustering_max_diameter 30 \
   -macro_clustering_size 4 -macro_clustering_max_diameter 30 \
   -buf_list {$(CTS_BUF_LIST)}
 export CLOCK_LEAF_SPAN = 45
+export CLOCK_GATE_FANOUT = 8
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
 export SRAM_CLOCK_PINS =
 # Trunk from the port to the partitions' clock pins, built after the tree
