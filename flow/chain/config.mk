@@ -94,6 +94,8 @@ export UNBUFFERED_PORTS = core_clk
 # leaves take 40 sinks within 30 um, and the clock gates are clustered alike
 # (run clock-1). CTS_ARGS replaces the separate settings.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+# Clock gates as strong as a tree buffer, each driving the first level of its
+# own tree in place of the builder's root beside it (run clock-2)
 export CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
@@ -101,8 +103,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -macro_clustering_size 4 -macro_clustering_max_diameter 30 \
   -buf_list {$(CTS_BUF_LIST)}
 # Leaves wider than this are split in two after the tree is built, and each
-# pair of facing SRAM clock pins gets a buffer of its own
+# pair of facing SRAM clock pins gets a buffer of its own at the pins. Split
+# at their median as well, the branches took the latest registers from 215.5
+# to 227.2 ps, so here they split only where their loads leave a gap (run
+# clock-2).
 export CLOCK_LEAF_SPAN = 45
+export CLOCK_BRANCH_FANOUT = 100
 export CLOCK_GATE_FANOUT = 8
 export SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
 export SRAM_CLOCK_PINS = clk rclk wclk

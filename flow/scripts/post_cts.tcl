@@ -4,8 +4,16 @@
 set block [ord::get_db_block]
 
 # Tree fixes
+# A clock buffer is any buffer that drives a clock net, because besides its
+# own clkbuf cells the builder adds delaybuf cells to balance the tree and
+# wire cells on long nets (-repair_clock_nets). A wire cell at the top drove
+# 11 leaves over 63 um of the east column.
 proc is_clock_buffer {inst} {
-  return [string match clkbuf_* [$inst getName]]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  return [expr {$output ne "NULL" && [$output getSigType] eq "CLOCK"}]
 }
 
 proc is_register_clock {iterm} {
@@ -85,8 +93,11 @@ puts "Clock gate tree roots removed: $gate_roots"
 # is split at its median along the longer side, because the builder leaves
 # some leaves over 100 um wide. A branch is split where its loads leave a gap
 # wider than that: a branch buffer legalized into an SRAM pin channel had
-# leaves 30 um west and 100 um east of it, which came 100 ps late. A root
-# stays whole, because its copy would load the port with a long wire.
+# leaves 30 um west and 100 um east of it, which came 100 ps late. A wide
+# branch with more than CLOCK_BRANCH_FANOUT loads is split at its median as
+# well: at the top one drove 11 leaves up the east column with a 142 ps edge
+# at the far leaf. A root stays whole, because its copy would load the port
+# with a long wire.
 set span [ord::microns_to_dbu $::env(CLOCK_LEAF_SPAN)]
 proc clock_nets {} {
   set nets {}
@@ -153,7 +164,10 @@ proc split_net {entry span} {
       }
     }
     if {$gap <= $span} {
-      return 0
+      if {[llength $sorted] <= $::env(CLOCK_BRANCH_FANOUT)} {
+        return 0
+      }
+      set cut [expr {[llength $sorted] / 2}]
     }
   }
   set first [lrange $sorted 0 [expr {$cut - 1}]]

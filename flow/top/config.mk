@@ -93,8 +93,9 @@ export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export UNBUFFERED_PORTS = core_clk
 
 # Clock tree as in the partition: SLVT buffers, leaves of 40 sinks within
-# 30 um, clock gates clustered alike, then wide nets split and the scan
-# chains put in clock leaf order (flow/scripts/post_cts.tcl)
+# 30 um, clock gates clustered alike and as strong as a tree buffer, then
+# wide nets split and the scan chains put in clock leaf order
+# (flow/scripts/post_cts.tcl)
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
@@ -103,6 +104,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -macro_clustering_size 4 -macro_clustering_max_diameter 30 \
   -buf_list {$(CTS_BUF_LIST)}
 export CLOCK_LEAF_SPAN = 45
+# A branch that drives more leaves than this is split at its median, such as
+# the one up the east column (run clock-2)
+export CLOCK_BRANCH_FANOUT = 8
 export CLOCK_GATE_FANOUT = 8
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
 export SRAM_CLOCK_PINS =
