@@ -206,3 +206,16 @@ run is the ``.rst`` file of its name.
      - 178,046 cells of both levels
      - shift hold behind the clock mux fixed (-500.6 to -66.5 ps); logs and
        database lost with the machine, drop and DRC not known
+   * - ``clock-2``
+     - tree stage of both levels, trials on copies of the placed databases
+       at 4 threads
+     - partition +1.1, top +0.0 (after the stage's repair)
+     -
+     -
+     -
+     -
+     - partition 3,329 hold buffers after the tree (3,677 before), top
+       1,315 (1,434)
+     - flat insertion estimate at placement 449.2 to 370.3 ps, still over
+       350; ICGx8DC clock gates, SRAM clock buffers at their pins, wide
+       branches split at the top

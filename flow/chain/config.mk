@@ -103,9 +103,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -macro_clustering_size 4 -macro_clustering_max_diameter 30 \
   -buf_list {$(CTS_BUF_LIST)}
 # Leaves wider than this are split in two after the tree is built, and each
-# pair of facing SRAM clock pins gets a buffer of its own at the pins. Split
-# at their median as well, the branches took the latest registers from 215.5
-# to 227.2 ps, so here they split only where their loads leave a gap (run
+# pair of facing SRAM clock pins gets a buffer of its own at the pins.
+# Branches split only where their loads leave a gap, because split at their
+# median as well they took the latest registers from 215.5 to 227.2 ps (run
 # clock-2).
 export CLOCK_LEAF_SPAN = 45
 export CLOCK_BRANCH_FANOUT = 100

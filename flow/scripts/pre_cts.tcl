@@ -12,18 +12,16 @@ set block [ord::get_db_block]
 # into 10 fF with a 119 ps edge. ICGx8DC in SLVT drives 30 fF in 31 ps with
 # a 42 ps edge, as a BUFx16f does. The gates take CLOCK_GATE_CELL before the
 # tree is built, so that each can drive the first level of its own tree.
-if {$::env(CLOCK_GATE_CELL) ne ""} {
-  set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
-  set resized_gates 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[string match ICG* [$master getName]] && $master ne $gate_master} {
-      $inst swapMaster $gate_master
-      incr resized_gates
-    }
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set resized_gates 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]] && $master ne $gate_master} {
+    $inst swapMaster $gate_master
+    incr resized_gates
   }
-  puts "Clock gates made $::env(CLOCK_GATE_CELL): $resized_gates"
 }
+puts "Clock gates made $::env(CLOCK_GATE_CELL): $resized_gates"
 
 # SRAM and partition clock pins
 # The tree builder puts macros on a tree of their own, which arrives well
