@@ -154,7 +154,8 @@ At TT the partition's latest arrival goes from 182.6 to 172.9 ps and its
 worst clock-pin slew from 92.6 to 36.8 ps. Setup after the stage's repair
 is +2.7 ps before and +1.1 ps after.
 
-Top, on the partition's views from the same build:
+Top, on the views that the same build wrote from its routed partition,
+whose tree is that of t0:
 
 .. list-table::
    :header-rows: 1
@@ -218,9 +219,15 @@ from its pin:
      - 1,434
      - 1,315
 
+With global-route parasitics (the same trials, routed globally in the
+study's session) the top's latest registers go from 488.3 to 408.6 ps, the
+partitions' pins from 175.4 to 171.7 and 178.4 ps, the latest registers on
+``axi_clk`` from 433.2 to 427.6 ps and ``s_axi_aclk`` from 412.7 to 409.4
+ps.
+
 So the estimate falls from 449.2 to 370.3 ps and is still 20 ps over the
 limit at placement. The partition's figures with global-route parasitics
-lie 16 to 38 ps above those with placement parasitics, so the routed
+lie 20 to 38 ps above those with placement parasitics, so the routed
 margin will be smaller still, and these changes alone do not meet 350 ps.
 Our estimate before the changes (449.2 ps) is above what ``signoff-3``
 measured on the routed layout (428.4 ps), so only the difference between
@@ -238,9 +245,9 @@ What we dropped
    * - t1 to t5
      - the partition's short H-tree levels and the gates' last buffers
        taken out
-     - latest 226.1 to 278.0 ps, never below t0 by more than 5 ps; the
-       builder pads the branches that get faster, and a split copy of the
-       root went onto the port
+     - latest 231.2 to 278.0 ps, never below t0's 231.0 ps; the builder
+       pads the branches that get faster, and a split copy of the root went
+       onto the port
    * - t6
      - leaves of 70 sinks
      - still 62 leaves and three H-tree levels, latest 237.3 ps
@@ -251,22 +258,31 @@ What we dropped
      - first trunk buffer at the port, the others 95 um apart
      - the pins came 20 ps earlier, but the balance then put a 52 ps BUFx4
        ahead of the top's tree, and ``s_axi_aclk`` went to 421.3 ps
+   * - u6
+     - as u4, with the builder's 54 delay buffers at the top taken out
+     - top registers 50.9 / 332.3 / 366.0 ps with 2,258 over 350 ps,
+       ``axi_clk`` 387.8 ps, ``s_axi_aclk`` 373.9 ps, 1,403 hold buffers;
+       4 ps off the latest core register for 88 more hold buffers, not
+       taken, though it is worth a routed trial for the AXI side
 
-The balance script measures the top's registers in the tree stage's own
-session with both corners loaded. There it found 311 ps in u2, while a
-session of the slow corner alone finds a mean of 331.6 ps by the same
-measure, and so it delays the top's tree by more than the flat timing would
-ask. We have not found why the two sessions differ.
+The balance script measured the top's registers at 311 ps in u2, in the
+tree stage's own session with both corners loaded, while our study of the
+stage's result finds 331.6 ps by the same measure (the mean of early and
+late at SS). Legalizing the tree before the balance did not change its
+figure. We have not found why the two differ, and so the balance may delay
+the top's tree by more than flat timing asks.
 
 Not run or checked
 ------------------
 
-Routing, extraction and ``make clock-insertion`` on the changed trees, and
-global-route parasitics at the top: the build's own detailed route of the
-top held 24 GB and a second study's global routing would not have fit
-beside it. Hold at FF, scan shift and gate-level simulation with the ICGx8DC
-gates, their enable setup, the clock power, and the equivalence check of the
-changed netlist. The TT clock slew misses of ``signoff-3`` (89.4 ps) do not
+We did not route or extract the changed trees, and ``make
+clock-insertion`` did not run on them. Nor did we check hold at FF, scan
+shift or gate-level simulation with the ICGx8DC gates, their enable setup,
+the clock power, or the equivalence of the changed netlists. The global
+routes of the study were made without the stage's repair and without the
+flow's extra iterations. With them the latest registers on ``axi_clk``
+come at 433.2 ps before the changes and 427.6 ps after, both over the
+420 ps allowed. The TT clock slew misses of ``signoff-3`` (89.4 ps) do not
 show at placement, where the only pin over 60 ps at TT is the divider flop
 (103 ps before and after), which the balance script clocks from the port's
 95 um net.
