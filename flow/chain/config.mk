@@ -115,3 +115,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 \
   -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/chain/grt_layers.tcl
+
+# Repair after routing
+# The last setup misses after the repair are observation inputs behind
+# their hold buffers (run signoff-6), so buffers on paths that miss are
+# made SLVT in place, timed in the functional mode as sign-off times it
+export ECO_SWAP_MODE = func
+export ECO_SWAP_SETUP_MARGIN = 5
+export ECO_SWAP_HOLD_MARGIN = 10

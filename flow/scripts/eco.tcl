@@ -154,10 +154,14 @@ proc session {step args} {
   if {[info exists ::session_corners]} {
     set ::env(CORNERS) $::session_corners
   }
+  if {[info exists ::session_mode]} {
+    set ::env(SIGNOFF_MODE) $::session_mode
+  }
   set openroad [expr {[env_var_exists_and_non_empty OPENROAD_EXE] ? $::env(OPENROAD_EXE) : "openroad"}]
   log_cmd exec $openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     $::script >@ stdout 2>@ stderr
   unset ::env(ECO_STEP)
+  unset -nocomplain ::env(SIGNOFF_MODE)
   set ::env(CORNERS) $corners
 }
 
@@ -587,6 +591,60 @@ if {$step eq "route"} {
   exit
 }
 
+# Threshold swap on the paths that still miss setup
+# A buffer of the same drive in SLVT has the same footprint and pins, so the
+# swap leaves every wire as routed. Buffers are swapped along each path
+# until its slack reaches the setup margin, which covers the difference
+# between this extraction and sign-off's, and each swap is kept only while
+# the endpoint's hold slack stays above the hold margin at every corner.
+# Only buffers that drive a single pin are taken, so that no other path
+# slows down or loses hold.
+if {$step eq "swap"} {
+  lassign $arguments routed spef swapped
+  read_design $routed
+  read_timing $spef
+  report_figures "Before swap"
+  set block [ord::get_db_block]
+  # Margins in ps, the kit's time unit, as get_property gives slacks
+  set hold_margin $::env(ECO_SWAP_HOLD_MARGIN)
+  set setup_margin $::env(ECO_SWAP_SETUP_MARGIN)
+  set count 0
+  set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 \
+    -endpoint_path_count 1]
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    puts "Swap path to [get_full_name $endpoint]: setup slack [get_property $endpoint slack_max] ps"
+    set candidates {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set pin_name [get_full_name $pin]
+      set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+      if {$inst eq "NULL"} continue
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_[RL]$} $name -> base]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+      lappend candidates [list $inst $name ${base}_ASAP7_75t_SL]
+    }
+    foreach candidate $candidates {
+      if {[get_property $endpoint slack_max] >= $setup_margin} break
+      lassign $candidate inst slow fast
+      replace_cell [$inst getName] $fast
+      if {[get_property $endpoint slack_min] < $hold_margin} {
+        replace_cell [$inst getName] $slow
+        continue
+      }
+      incr count
+    }
+    puts "  now [get_property $endpoint slack_max] ps, hold [get_property $endpoint slack_min] ps"
+  }
+  puts "Threshold swap: $count buffers made SLVT"
+  report_figures "After swap"
+  log_cmd write_db $swapped
+  exit
+}
+
 # Timing after repair, and the constraints for the final stage
 if {$step eq "report"} {
   lassign $arguments routed spef sdc
@@ -669,6 +727,12 @@ foreach round $rounds {
 }
 unset ::session_corners
 session extract $database $objects/5_eco_after.spef
+if {[env_var_exists_and_non_empty ECO_SWAP_MODE]} {
+  set ::session_mode $::env(ECO_SWAP_MODE)
+  session swap $database $objects/5_eco_after.spef $objects/5_eco_swapped.odb
+  unset ::session_mode
+  set database $objects/5_eco_swapped.odb
+}
 session report $database $objects/5_eco_after.spef $objects/5_eco.sdc
 if {[env_var_exists_and_non_empty ECO_ROUNDS]} {
   foreach ::session_corners $::env(CORNERS) {
