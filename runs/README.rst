@@ -238,3 +238,24 @@ run is the ``.rst`` file of its name.
      - flat insertion estimate at placement 449.2 to 370.3 ps, still over
        350; ICGx8DC clock gates, SRAM clock buffers at their pins, wide
        branches split at the top
+   * - ``eco-3``
+     - threshold swap after the repair, on copies of the ``layout-6``
+       partition at 4 threads
+     - +4.7 (SS, func)
+     -
+     - +10.5 (FF)
+     -
+     - 0 (router)
+     - 8 buffers made SLVT
+     - SIGNOFF PASS on the trial database;
+       the swap is in the flow, the partition not yet rebuilt with it
+   * - ``layout-7``
+     - top on the partition of ``layout-6`` to detailed route
+     - +0.15 (flow, global route)
+     -
+     - +10.0 (flow, global route)
+     - 0
+     - 0 (router)
+     - 71,428 cells at synthesis
+     - repair after routing, final stage and sign-off not ended in the
+       session

@@ -60,3 +60,10 @@ change to the repair that followed is ``eco-3``.
 
 ``make scan-shift-chain`` on the final netlist shifts all 8 chains of 657
 or 658 flops (29 s).
+
+.. image:: ../doc/images/etdfe_chain_layout6.png
+   :alt: the routed partition of layout-6, cells only
+
+The routed partition, cells only, from the flow's final picture: the SRAM
+row along the inner (south) edge at the east end, the I/Q delay memory in
+the west third, and the ports on the east edge and along the inner edge.

@@ -20,15 +20,18 @@ the spine and the register file and clock root in the east column. Made by
 both levels.*
 
 **Status: not signed off.** RTL freeze is declared, with the die outline of
-338.04 x 169.02 um (57,134 um2, derived in `doc/specification.rst`). Both
-levels have been routed with no violations and run through `signoff run`:
-the partition in runs `layout-3` and `signoff-2`, the top on that
-partition's views in `layout-3` and `signoff-3`, where the top's checks ran
-in groups. The partition was then laid out again (`layout-4`) with its
-reset budget moved inside and the repair stage after routing (`eco-1`),
-and its sign-off run (`signoff-4`) leaves only setup open, at -4.4 ps. The
-top has not yet been built on these views, so its figures below stand on
-the partition of `layout-3`.
+338.04 x 169.02 um (57,134 um2, derived in `doc/specification.rst`). The
+partition was last built in run `layout-6` and its sign-off run
+(`signoff-6`) passes 26 checks and leaves setup open at -1.9 ps on two
+observation inputs. A threshold swap after the repair stage takes those
+paths to +4.7 ps, and a sign-off run on a trial copy of the partition
+with it gave SIGNOFF PASS (`eco-3`). The swap is part of the flow now, but
+the partition has not been rebuilt with it by `make`. The top was
+last routed in `layout-5` on the partition of `layout-4`, and its sign-off
+run was cut short with the build machine. The top's build on the
+partition of `layout-6` (`layout-7`) reached detailed routing with no
+global-route overflow and is recorded at global route. The clock trees were
+changed after `clock-2` and have not been routed yet.
 Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -41,23 +44,23 @@ Every miss stands in `signoff/pending` with its figure and cause.
 | point pass, one chain | 1024 / LANES cycles | 1024 (LANES = 1) | `verify-1`, bench `test=refit` |
 | refit after both captures | 256 + 2048 / LANES cycles | 2284 against 2304 (LANES = 1) | `verify-1`, bench `test=refit` |
 | RTL coverage, lines and branches | at least 90% | top 100% and 99.9%, partition 100% and 100% | `verify-1` |
-| partition cells at synthesis | plan 21,000, limit 63,000 | 45,685 | `layout-1` |
-| top cells | plan 8,000, limit 24,000 | **71,463 at synthesis, 65,778 in the final netlist without buffers and ties (over)** | `layout-1`, `signoff-3` |
+| partition cells at synthesis | plan 21,000, limit 63,000 | 45,685 | `layout-6` |
+| top cells | plan 8,000, limit 24,000 | **71,428 at synthesis, 65,778 in the final netlist without buffers and ties (over)** | `layout-7`, `signoff-3` |
 | die outline | about 2:1 at 53% | 338.04 x 169.02 um, 53.05% | `layout-1` |
-| partition setup at SS, func | met | **-4.4 ps, 5 endpoints, from `rst_n`** | `signoff-4` |
-| partition hold at FF | met | +13.8 ps | `signoff-4` |
-| partition slew, capacitance | within Liberty's limits | pass, 0 pins over | `signoff-4` |
-| top setup at SS, func | met | **-30.8 ps, 22 endpoints** (flat across both levels: -48.2 ps, 22 endpoints) | `signoff-3` |
-| top hold, func and shift | met | **-13.9 ps at FF in func (AXI inputs); -500.6 ps at SS in shift, behind the clock mux's test input** | `signoff-3` |
-| clock insertion delay | 350 ps, 420 ps through the divider | **core_clk up to 428.4 ps at SS, 12,207 pins over 350 ps**; axi_clk up to 406.2 ps and `s_axi_aclk` at 386.0 ps | `signoff-3`, `make clock-insertion` |
-| port-register skew, partition | at most 50 ps | 36.9 ps at FF, 0 of 508 registers over | `signoff-4` |
-| SLVT share of cells | at most 32% | partition 0.78%, top 2.30%, die 1.44% | `signoff-3`, `make utilization` |
-| static IR drop, partition | 0.5% (of the 3%) | 0.466% | `signoff-4` |
+| partition setup at SS, func | met | **-1.9 ps, 2 endpoints, from `obs_q[2]` and `obs_i[4]`**; +4.7 ps after the threshold swap, on a trial copy that gave SIGNOFF PASS | `signoff-6`, `eco-3` |
+| partition hold at FF | met | +10.5 ps | `signoff-6` |
+| partition slew, capacitance | within Liberty's limits | pass, 0 pins over | `signoff-6` |
+| top setup at SS, func | met | **-28.4 ps, 23 endpoints, routed before repair** (flat across both levels on `layout-3`: -48.2 ps) | `layout-5`, `signoff-3` |
+| top hold, func and shift | met | **-70.0 ps at SS in func (1 endpoint, `scan_in[31]`), -14.2 ps at FF (34, AXI inputs); shift -66.5 ps at SS (1) and -39.3 ps at FF (37)**, routed before repair | `layout-5` |
+| clock insertion delay | 350 ps, 420 ps through the divider | **core_clk up to 428.4 ps at SS, 12,207 pins over 350 ps**; axi_clk up to 406.2 ps and `s_axi_aclk` at 386.0 ps; tree trials on placement copies 370.3 ps | `signoff-3`, `make clock-insertion`; `clock-2` |
+| port-register skew, partition | at most 50 ps | 31.6 ps | `signoff-6` |
+| SLVT share of cells | at most 32% | partition 0.78%, top 2.51% | `signoff-3`, `layout-5`, `make utilization` |
+| static IR drop, partition | 0.5% (of the 3%) | 0.466% | `signoff-6` |
 | static IR drop, top | 2.5% | **VDD 8.84% on one row next to a partition, every other row within 1.4%**; VSS 1.29% | `signoff-3` |
-| DRC, LVS, antennas, partition | clean | pass (LVS by trace; the kit has no antenna rules) | `signoff-4` |
+| DRC, LVS, antennas, partition | clean | pass (LVS by trace; the kit has no antenna rules) | `signoff-6` |
 | DRC, LVS, top | clean | pass (DRC on 116 of 578 windows, LVS by trace) | `signoff-3` |
 | power, sustained workload | | 136.4 mW, both partitions at their own 65.2 mW | `signoff-3` |
-| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658; top 15 x 653 or 654 and 1 x 425; all 32 chains at the top's ports shift in the final netlists | `layout-3`, `signoff-3` |
+| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658 (`layout-6`); top 15 x 653 or 654 and 1 x 425 (`layout-3`); all 32 chains at the top's ports shift in the final netlists (`layout-5`) | `layout-6`, `layout-3`, `layout-5` |
 
 ## Repository
 
