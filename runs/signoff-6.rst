@@ -69,8 +69,9 @@ in the capture unit::
 The repair after routing (``layout-6``) times with the flow's constraints,
 where ``scan_en`` is free. Its worst paths were therefore ``scan_en`` paths
 that sign-off does not time in the functional mode, and it never worked on
-these two. The fix is to repair setup with the constraints that sign-off
-uses, which is ``eco-3``.
+these two. Repairing setup in the functional mode did not reach them
+either, because the repair keeps every buffer, and the fix that closed them
+is a threshold swap of their buffers (``eco-3``).
 
 The survivor of the mutant run is ``carry_save_tree.sv:56``, the same
 mutant that ``verify-1`` found equivalent over the whole input range of the
