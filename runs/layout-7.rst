@@ -53,6 +53,11 @@ Global routing, the congestion report::
     M7              404716         34088            8.42%             0 /  0 /  0
     Total          2816382        870385           30.90%             0 /  0 /  0
 
+With no overflow and setup met in the flow's timing at global route, the
+detailed route was started. It ran alone on the machine for its first hour
+and beside two partition trials (``eco-3``) and the landing checks after
+that, and took 2 h 18 min against 3 h 4 min in ``layout-5``.
+
 The repair after routing then started its slow round on the routed
 database, timed with one corner loaded and the AXI hold cuts lifted::
 
@@ -68,10 +73,6 @@ and -70.0 ps of hold at SS) the routed top starts closer, but the two
 timings are not the same check, so only sign-off on this build can compare
 them.
 
-With no overflow and setup met in the flow's timing at global route, the
-detailed route was started. It ran alone on the machine for its first hour
-and beside two partition trials (``eco-3``) and the landing checks after
-that, and took 2 h 18 min against 3 h 4 min in ``layout-5``. The slow
-round's routing of the repaired nets, the fast round, the final stage and
-sign-off of this build had not ended when this record was written, so no
-sign-off figure of it exists yet.
+The slow round's routing of the repaired nets, the fast round, the final
+stage and sign-off of this build had not ended when this record was
+written, so no sign-off figure of it exists yet.
