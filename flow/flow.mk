@@ -5,7 +5,10 @@ FLOW_BUILD := $(abspath $(FLOW_DIR)/../build/flow)
 FLOW_HOME ?= /opt/orfs/flow
 
 # Placement and repair results depend on the thread count, so it is fixed
-FLOW_CORES := 8
+# for each level. The top's detailed route takes most of a build, so it gets
+# more threads.
+FLOW_CORES_chain := 8
+FLOW_CORES_top := 12
 
 # The platform's list is replaced on the command line, where it wins. DFFHQx4
 # has no scan twin.
@@ -17,7 +20,7 @@ FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
 flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1)/orfs \
-  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(2)
+  NUM_CORES=$(FLOW_CORES_$(1)) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(2)
 flow_results = $(FLOW_BUILD)/$(1)/orfs/results/asap7/etdfe_$(1)/base
 flow_dump = $(FLOW_BUILD)/$(1)/orfs/objects/asap7/etdfe_$(1)/base/vars.sh
 

@@ -609,11 +609,23 @@ if {$step eq "swap"} {
   set hold_margin $::env(ECO_SWAP_HOLD_MARGIN)
   set setup_margin $::env(ECO_SWAP_SETUP_MARGIN)
   set count 0
-  set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 \
-    -endpoint_path_count 1]
-  foreach path $paths {
-    set endpoint [get_property $path endpoint]
-    puts "Swap path to [get_full_name $endpoint]: setup slack [get_property $endpoint slack_max] ps"
+  # A swap deletes the path objects found before it, so only the endpoints'
+  # names are kept and each path is found again.
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 \
+    -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  foreach endpoint_name $endpoints {
+    # The points of a path to an output port crash OpenSTA (SIGSEGV in
+    # Path::vertex), so such paths are left as they are and listed.
+    set endpoint [get_pins -quiet $endpoint_name]
+    if {$endpoint eq ""} {
+      puts "Swap path to $endpoint_name: port endpoint, left as it is"
+      continue
+    }
+    set path [find_timing_paths -path_delay max -to $endpoint]
+    puts "Swap path to $endpoint_name: setup slack [get_property $endpoint slack_max] ps"
     set candidates {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
