@@ -259,3 +259,21 @@ run is the ``.rst`` file of its name.
      - 71,428 cells at synthesis
      - repair after routing, final stage and sign-off not ended in the
        session
+   * - ``layout-8``
+     - partition to GDS with the ``clock-2`` trees and the threshold swap
+     - +2.6 (flow, func, after the swap)
+     - 0
+     - +11.9 (FF, flow)
+     - 0
+     - 0 (router)
+     - 426 cells added by the repair, 2 buffers made SLVT
+     - the swap session crashed on a path to a port; fixed and run again
+   * - ``signoff-7``
+     - ``signoff run`` on the partition of ``layout-8``
+     - +0.3 (SS, func, at ``out_q[1]``)
+     - 0
+     - +12.5 (FF)
+     -
+     - pass
+     - 6,941 um2 of cells, 17,053 um2 core
+     - SIGNOFF PASS, 27 checks; clock slew 56.1 ps, port skew 26.8 ps

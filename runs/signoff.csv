@@ -4,15 +4,15 @@ etdfe_chain,bench_latency_max_cycles,48
 etdfe_chain,bench_point_cycles,1024
 etdfe_chain,bench_refit_cycles,2284
 etdfe_chain,bench_sustained_samples_per_kcycle,1000
-etdfe_chain,cell_area_um2,6972.37
+etdfe_chain,cell_area_um2,6941.2
 etdfe_chain,core_area_um2,17052.8
 etdfe_chain,die_area_um2,17819.1
 etdfe_chain,excepted_endpoints,0
 etdfe_chain,exceptions,2
-etdfe_chain,hold_slack_ns,0.010511
+etdfe_chain,hold_slack_ns,0.012543
 etdfe_chain,period_ns,1
-etdfe_chain,power_mw,65.0665
-etdfe_chain,setup_slack_ns,-0.001901
+etdfe_chain,power_mw,65.1428
+etdfe_chain,setup_slack_ns,0.000309
 etdfe_chain,synth_cells,45675
 etdfe_chain,timed_endpoints,22070
-etdfe_chain,wire_length_um,253623
+etdfe_chain,wire_length_um,251724

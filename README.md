@@ -21,17 +21,13 @@ both levels.*
 
 **Status: not signed off.** RTL freeze is declared, with the die outline of
 338.04 x 169.02 um (57,134 um2, derived in `doc/specification.rst`). The
-partition was last built in run `layout-6` and its sign-off run
-(`signoff-6`) passes 26 checks and leaves setup open at -1.9 ps on two
-observation inputs. A threshold swap after the repair stage takes those
-paths to +4.7 ps, and a sign-off run on a trial copy of the partition
-with it gave SIGNOFF PASS (`eco-3`). The swap is part of the flow now, but
-the partition has not been rebuilt with it by `make`. The top was
-last routed in `layout-5` on the partition of `layout-4`, and its sign-off
-run was cut short with the build machine. The top's build on the
-partition of `layout-6` (`layout-7`) reached detailed routing with no
-global-route overflow and is recorded at global route. The clock trees were
-changed after `clock-2` and have not been routed yet.
+partition `etdfe_chain` is signed off: its build by `make` in run
+`layout-8`, with the clock trees of `clock-2` and the threshold swap after
+the repair stage, gave SIGNOFF PASS in one whole sign-off run
+(`signoff-7`, 27 checks). The top is not: it was last routed in
+`layout-5` on the partition of `layout-4`, and its sign-off run was cut
+short with the build machine. Its build on the partition of `layout-6`
+(`layout-7`) is recorded as far as it reached.
 Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -44,23 +40,24 @@ Every miss stands in `signoff/pending` with its figure and cause.
 | point pass, one chain | 1024 / LANES cycles | 1024 (LANES = 1) | `verify-1`, bench `test=refit` |
 | refit after both captures | 256 + 2048 / LANES cycles | 2284 against 2304 (LANES = 1) | `verify-1`, bench `test=refit` |
 | RTL coverage, lines and branches | at least 90% | top 100% and 99.9%, partition 100% and 100% | `verify-1` |
-| partition cells at synthesis | plan 21,000, limit 63,000 | 45,685 | `layout-6` |
+| partition cells at synthesis | plan 21,000, limit 63,000 | 45,685 | `layout-6`, `layout-8` |
 | top cells | plan 8,000, limit 24,000 | **71,428 at synthesis, 65,778 in the final netlist without buffers and ties (over)** | `layout-7`, `signoff-3` |
 | die outline | about 2:1 at 53% | 338.04 x 169.02 um, 53.05% | `layout-1` |
-| partition setup at SS, func | met | **-1.9 ps, 2 endpoints, from `obs_q[2]` and `obs_i[4]`**; +4.7 ps after the threshold swap, on a trial copy that gave SIGNOFF PASS | `signoff-6`, `eco-3` |
-| partition hold at FF | met | +10.5 ps | `signoff-6` |
-| partition slew, capacitance | within Liberty's limits | pass, 0 pins over | `signoff-6` |
+| partition setup at SS, func | met | +0.3 ps, at the output `out_q[1]` | `signoff-7` |
+| partition hold at FF | met | +12.5 ps | `signoff-7` |
+| partition slew, capacitance | within Liberty's limits | pass, 0 pins over; clock slew 56.1 ps at TT against 60 | `signoff-7` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff-7` |
 | top setup at SS, func | met | **-28.4 ps, 23 endpoints, routed before repair** (flat across both levels on `layout-3`: -48.2 ps) | `layout-5`, `signoff-3` |
 | top hold, func and shift | met | **-70.0 ps at SS in func (1 endpoint, `scan_in[31]`), -14.2 ps at FF (34, AXI inputs); shift -66.5 ps at SS (1) and -39.3 ps at FF (37)**, routed before repair | `layout-5` |
 | clock insertion delay | 350 ps, 420 ps through the divider | **core_clk up to 428.4 ps at SS, 12,207 pins over 350 ps**; axi_clk up to 406.2 ps and `s_axi_aclk` at 386.0 ps; tree trials on placement copies 370.3 ps | `signoff-3`, `make clock-insertion`; `clock-2` |
-| port-register skew, partition | at most 50 ps | 31.6 ps | `signoff-6` |
+| port-register skew, partition | at most 50 ps | 26.8 ps | `signoff-7` |
 | SLVT share of cells | at most 32% | partition 0.78%, top 2.51% | `signoff-3`, `layout-5`, `make utilization` |
-| static IR drop, partition | 0.5% (of the 3%) | 0.466% | `signoff-6` |
+| static IR drop, partition | 0.5% (of the 3%) | 0.466% | `signoff-7` |
 | static IR drop, top | 2.5% | **VDD 8.84% on one row next to a partition, every other row within 1.4%**; VSS 1.29% | `signoff-3` |
-| DRC, LVS, antennas, partition | clean | pass (LVS by trace; the kit has no antenna rules) | `signoff-6` |
+| DRC, LVS, antennas, partition | clean | pass (LVS by trace; the kit has no antenna rules) | `signoff-7` |
 | DRC, LVS, top | clean | pass (DRC on 116 of 578 windows, LVS by trace) | `signoff-3` |
 | power, sustained workload | | 136.4 mW, both partitions at their own 65.2 mW | `signoff-3` |
-| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658 (`layout-6`); top 15 x 653 or 654 and 1 x 425 (`layout-3`); all 32 chains at the top's ports shift in the final netlists (`layout-5`) | `layout-6`, `layout-3`, `layout-5` |
+| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658 (`layout-8`); top 15 x 653 or 654 and 1 x 425 (`layout-3`); all 32 chains at the top's ports shift in the final netlists (`layout-5`) | `layout-8`, `layout-3`, `layout-5` |
 
 ## Repository
 
@@ -160,9 +157,10 @@ review or a failing test. The die outline is fixed with it at
   assertion in the partition's RTL that runs before reset reaches it; the
   fix renumbers the partition's synthesised nets and lands with its next
   rebuild (`signoff-3`).
-- The partition misses setup by 4.4 ps from `rst_n` into the capture
-  unit's clock gates, whose clock pins the tree reaches about 100 ps ahead
-  of the budget's reference register (`signoff-4`).
+- The partition meets setup at SS by 0.3 ps, at the output `out_q[1]`
+  (`signoff-7`). The threshold swap after the repair skips paths to ports,
+  because OpenSTA crashes on their points, so nothing in the flow works on
+  that path.
 - The bus plan is 20 figures off the routed databases and misses 6 buses
   over 60 um; it is to be written again from the next routed run.
 - `signoff/pending` lists every check that fails, with its figure or cause.
