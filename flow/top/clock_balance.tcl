@@ -44,7 +44,7 @@ while {$mean < $target - 5e-12 && $added < $::env(BALANCE_BUFFER_LIMIT)} {
   set buffer [odb::dbInst_create $block $master clock_delay_$added]
   $buffer setLocation [expr {$x - 4000 - $added * 1000}] [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clock_delay_$added]
+  set net [odb::dbNet_create $block clock_delay_net_$added]
   $net setSigType CLOCK
   foreach iterm [$port_net getITerms] {
     if {[[$iterm getInst] getName] eq "clock_trunk_1"} continue
@@ -87,7 +87,7 @@ while {$mean > $target + 5e-12 && $trunk_added < $::env(BALANCE_BUFFER_LIMIT)} {
   set buffer [odb::dbInst_create $block $master trunk_delay_$trunk_added]
   $buffer setLocation [expr {$trunk_x + 2000 + $trunk_added * 1000}] $trunk_y
   $buffer setPlacementStatus PLACED
-  set out [odb::dbNet_create $block trunk_delay_$trunk_added]
+  set out [odb::dbNet_create $block trunk_delay_net_$trunk_added]
   $out setSigType CLOCK
   $trunk_input disconnect
   [$buffer findITerm A] connect $net
@@ -133,7 +133,7 @@ if {[llength $divider] != 1} {
 }
 set tree_start $port_net
 if {$added > 0} {
-  set tree_start [$block findNet clock_delay_$added]
+  set tree_start [$block findNet clock_delay_net_$added]
 }
 set clock_pin [[lindex $divider 0] findITerm CLK]
 $clock_pin disconnect
@@ -173,7 +173,7 @@ while {$axi_mean < $core_mean - 5e-12 && $tree_added < $::env(BALANCE_BUFFER_LIM
   set buffer [odb::dbInst_create $block $master axi_tree_delay_$tree_added]
   $buffer setLocation [expr {$mux_x + $tree_added * 1000}] $mux_y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block axi_tree_delay_$tree_added]
+  set net [odb::dbNet_create $block axi_tree_delay_net_$tree_added]
   $net setSigType CLOCK
   foreach iterm [$mux_net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -246,7 +246,7 @@ while {$axi_arrival < $axi_mean - 5e-12 && $axi_added < $::env(BALANCE_BUFFER_LI
   set buffer [odb::dbInst_create $block $master axi_clock_delay_$axi_added]
   $buffer setLocation [expr {$buffer_x - $axi_added * 1000}] $buffer_y
   $buffer setPlacementStatus PLACED
-  set out [odb::dbNet_create $block axi_clock_delay_$axi_added]
+  set out [odb::dbNet_create $block axi_clock_delay_net_$axi_added]
   $out setSigType CLOCK
   $port_input disconnect
   [$buffer findITerm A] connect $net

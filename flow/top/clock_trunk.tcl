@@ -31,7 +31,9 @@ for {set index 1} {$index <= $count} {incr index} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block clock_trunk_$index]
+  # A net named as an instance makes the SPEF's internal nodes read as that
+  # instance's pins, and OpenSTA drops them (STA-1652)
+  set net [odb::dbNet_create $block clock_trunk_net_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
 }
