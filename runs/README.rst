@@ -277,3 +277,14 @@ run is the ``.rst`` file of its name.
      - pass
      - 6,941 um2 of cells, 17,053 um2 core
      - SIGNOFF PASS, 27 checks; clock slew 56.1 ps, port skew 26.8 ps
+   * - ``layout-9``
+     - top on the partition of ``layout-8`` to detailed route, then the
+       repair after routing
+     - +0.06 (flow, global route); -25.7 (flow, routed, before repair)
+     - -266.6
+     - +10.0 (flow, global route); -71.1 (SS, routed, before repair)
+     - 0
+     - 0 (router)
+     - 71,428 cells at synthesis, 808,243 vias
+     - the trunk's nets bore their buffers' names, so OpenSTA dropped part
+       of their parasitics; scripts fixed for the next build
