@@ -26,8 +26,9 @@ partition `etdfe_chain` is signed off: its build by `make` in run
 the repair stage, gave SIGNOFF PASS in one whole sign-off run
 (`signoff-7`, 27 checks). The top is not: it was last routed in
 `layout-5` on the partition of `layout-4`, and its sign-off run was cut
-short with the build machine. Its build on the partition of `layout-6`
-(`layout-7`) is recorded as far as it reached.
+short with the build machine. Its builds on the newer partitions
+(`layout-7` on that of `layout-6`, `layout-9` on the signed-off one) are
+recorded as far as they reached. `layout-9` routed with no violations.
 Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
