@@ -95,3 +95,23 @@ part of its wire missing. The same names were in the builds behind
 dropped the same elements was not checked. The scripts now name these nets
 ``*_net_N`` (commit ``12f57f4``). This build was made before the change, and the
 next build of the top starts again from its tree stage.
+
+Routing the repaired nets
+-------------------------
+
+The slow round's detailed route stopped twice on a scan-enable pin that had
+no access point, each time a different flop in the engine, while its first
+pass was about 60% through (about 13 minutes at 12 threads)::
+
+    [ERROR DRT-1231] Pin u_engine/u_accumulator0/u_ring_y/word\[1\]\[11\]$_DFF_P_/SE does not have access point
+    Routing again with the wires of 1 more nets removed
+    [ERROR DRT-1231] Pin u_engine/u_solver/u_store/x_odd\[4\]$_DFF_P_/SE does not have access point
+    Routing again with the wires of 1 more nets removed
+
+The stage removes the wires of the named pin's net and routes again, up to
+three times, so each miss costs a whole first pass. ``layout-7`` met the same
+error on another scan-enable pin. Neither flop was placed or resized by the
+repair. The third try was running when this record was written. A stage
+that removes one net per try cannot keep up if every try finds a new pin,
+so the cause (which neighbours take the access points of these pins) is the
+next thing to find.
