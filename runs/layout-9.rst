@@ -110,8 +110,8 @@ pass was about 60% through (about 13 minutes at 12 threads)::
 
 The stage removes the wires of the named pin's net and routes again, up to
 three times, so each miss costs a whole first pass. ``layout-7`` met the same
-error on another scan-enable pin. Neither flop was placed or resized by the
-repair. The third try was running when this record was written. A stage
+error on another scan-enable pin. Whether the repair moved or resized
+these flops or their neighbours was not checked. The third try was running when this record was written. A stage
 that removes one net per try cannot keep up if every try finds a new pin,
 so the cause (which neighbours take the access points of these pins) is the
 next thing to find.
