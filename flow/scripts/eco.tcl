@@ -158,11 +158,14 @@ proc session {step args} {
     set ::env(SIGNOFF_MODE) $::session_mode
   }
   set openroad [expr {[env_var_exists_and_non_empty OPENROAD_EXE] ? $::env(OPENROAD_EXE) : "openroad"}]
-  log_cmd exec $openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    $::script >@ stdout 2>@ stderr
-  unset ::env(ECO_STEP)
-  unset -nocomplain ::env(SIGNOFF_MODE)
-  set ::env(CORNERS) $corners
+  try {
+    log_cmd exec $openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      $::script >@ stdout 2>@ stderr
+  } finally {
+    unset ::env(ECO_STEP)
+    unset -nocomplain ::env(SIGNOFF_MODE)
+    set ::env(CORNERS) $corners
+  }
 }
 
 set script [file normalize [info script]]
@@ -378,6 +381,24 @@ if {$step eq "repair"} {
       dict set changed [$net getName] 1
     }
   }
+  # Nets of the pins named by ECO_REROUTE_PINS
+  # The top's repair stopped on DRT-1231 at the scan-enable pin of an
+  # untouched flop in each of its routing tries, a different flop each
+  # time. Those nets are therefore routed again whole, from new guides.
+  set whole 0
+  if {[env_var_exists_and_non_empty ECO_REROUTE_PINS]} {
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni $::env(ECO_REROUTE_PINS)} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [signal_net $net] && ![dict exists $changed [$net getName]]} {
+          dict set changed [$net getName] 1
+          incr whole
+        }
+      }
+    }
+  }
+
   set clock_nets 0
   dict for {name flag} $changed {
     set net [$block findNet $name]
@@ -391,6 +412,9 @@ if {$step eq "repair"} {
   }
   puts "Repair: $added cells added, $resized resized, $moved moved, $removed removed"
   puts "Repair: [dict size $changed] nets to route again, $clock_nets of them clock nets"
+  if {$whole > 0} {
+    puts "Repair: $whole of them for their [join $::env(ECO_REROUTE_PINS) {, }] pins"
+  }
 
   proc kept_guides {changed} {
     set count 0
@@ -525,13 +549,13 @@ if {$step eq "route"} {
   }
 
   # A pin that has lost its access points stops the router with DRT-1231,
-  # on nets that the repair left alone too. Their wires are removed and the
-  # route runs again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {log_cmd detailed_route {*}$route_args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
+  # on nets that the repair left alone too. The wires of the nets named are
+  # removed and the route runs again in a new session, because a second
+  # detailed_route in this one starts from the state of the failed run.
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route {*}$route_args} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
     set stripped 0
     foreach line [split "$text\n$message" \n] {
       if {![string match *DRT-1231* $line]} continue
@@ -544,15 +568,19 @@ if {$step eq "route"} {
           set net $found
         }
         if {$net ne "NULL" && [signal_net $net] && [$net getWire] ne "NULL"} {
+          puts "Wire of [$net getName] removed"
           odb::dbWire_destroy [$net getWire]
           incr stripped
         }
       }
     }
-    if {$stripped == 0 || $attempt == 3} {
-      error "detailed_route failed: $message"
+    if {$stripped > 0} {
+      log_cmd write_db $placed
+      set marker [open $placed.stripped w]
+      puts $marker $stripped
+      close $marker
     }
-    puts "Routing again with the wires of $stripped more nets removed"
+    error "detailed_route failed: $message"
   }
 
   if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) &&
@@ -734,7 +762,15 @@ foreach round $rounds {
   set spef $objects/${name}_before.spef
   session extract $database $spef
   session repair $database $spef $objects/${name}_placed.odb $repairs
-  session route $objects/${name}_placed.odb $objects/${name}_routed.odb
+  # The route step removes the wires named by DRT-1231 and leaves a marker
+  for {set attempt 1} {1} {incr attempt} {
+    file delete -force $objects/${name}_placed.odb.stripped
+    if {![catch {session route $objects/${name}_placed.odb $objects/${name}_routed.odb} message]} break
+    if {![file exists $objects/${name}_placed.odb.stripped] || $attempt == 4} {
+      error $message
+    }
+    puts "Routing again, try [expr {$attempt + 1}]"
+  }
   set database $objects/${name}_routed.odb
 }
 unset ::session_corners
