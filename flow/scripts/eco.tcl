@@ -381,12 +381,14 @@ if {$step eq "repair"} {
       dict set changed [$net getName] 1
     }
   }
-  # Nets of the pins named by ECO_REROUTE_PINS
+  # Nets of the pins named by ECO_REROUTE_PINS, in the first round
   # The top's repair stopped on DRT-1231 at the scan-enable pin of an
   # untouched flop in each of its routing tries, a different flop each
-  # time. Those nets are therefore routed again whole, from new guides.
+  # time. Those nets are therefore routed again whole, from new guides,
+  # once. A later round finds them as this stage's router left them.
   set whole 0
-  if {[env_var_exists_and_non_empty ECO_REROUTE_PINS]} {
+  if {[env_var_exists_and_non_empty ECO_REROUTE_PINS] &&
+      [file normalize $input] eq [file normalize $::env(ECO_INPUT)]} {
     foreach inst [$block getInsts] {
       foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni $::env(ECO_REROUTE_PINS)} continue
