@@ -381,26 +381,6 @@ if {$step eq "repair"} {
       dict set changed [$net getName] 1
     }
   }
-  # Nets of the pins named by ECO_REROUTE_PINS, in the first round
-  # The top's repair stopped on DRT-1231 at the scan-enable pin of an
-  # untouched flop in each of its routing tries, a different flop each
-  # time. Those nets are therefore routed again whole, from new guides,
-  # once. A later round finds them as this stage's router left them.
-  set whole 0
-  if {[env_var_exists_and_non_empty ECO_REROUTE_PINS] &&
-      [file normalize $input] eq [file normalize $::env(ECO_INPUT)]} {
-    foreach inst [$block getInsts] {
-      foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] ni $::env(ECO_REROUTE_PINS)} continue
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [signal_net $net] && ![dict exists $changed [$net getName]]} {
-          dict set changed [$net getName] 1
-          incr whole
-        }
-      }
-    }
-  }
-
   set clock_nets 0
   dict for {name flag} $changed {
     set net [$block findNet $name]
@@ -414,9 +394,6 @@ if {$step eq "repair"} {
   }
   puts "Repair: $added cells added, $resized resized, $moved moved, $removed removed"
   puts "Repair: [dict size $changed] nets to route again, $clock_nets of them clock nets"
-  if {$whole > 0} {
-    puts "Repair: $whole of them for their [join $::env(ECO_REROUTE_PINS) {, }] pins"
-  }
 
   proc kept_guides {changed} {
     set count 0

@@ -147,6 +147,3 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # flow/top/eco_sdc.tcl lifts those cuts in a session of one corner.
 export ECO_ROUNDS = {slow {design setup hold}} {fast hold}
 export ECO_SDC_TCL = $(FLOW_DIR)/top/eco_sdc.tcl
-# Scan-enable nets are routed again whole, since the router met DRT-1231 at
-# untouched scan-enable pins in layout-7 and layout-9
-export ECO_REROUTE_PINS = SE
