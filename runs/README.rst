@@ -288,3 +288,14 @@ run is the ``.rst`` file of its name.
      - 71,428 cells at synthesis, 808,243 vias
      - the trunk's nets bore their buffers' names, so OpenSTA dropped part
        of their parasitics; scripts fixed for the next build
+   * - ``layout-10``
+     - top with the renamed clock nets to detailed route, then the repair's
+       first round
+     - -25.7 (flow, routed, before repair); +0.2 (estimated after it)
+     - -266.6
+     - -71.1 (SS, routed, before repair); +10.2 (estimated after it)
+     - 0
+     - 0 (router)
+     - 808,243 vias, 502.2 mm
+     - no STA-1652 left; the repair's routing stopped on DRT-1231 at data
+       pins in two tries; no final stage

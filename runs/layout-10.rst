@@ -35,6 +35,9 @@ top's own, so the top ran again from its floorplan.
      - stopped on DRT-1231 in each try, see below
      - 
 
+The build has no layout picture, because the flow draws it in the final
+stage, which this build did not reach.
+
 OpenSTA read the extracted SPEF of this build without a single STA-1652
 warning (280 in ``layout-9``), so the renamed nets fixed the dropped
 parasitics of the trunk and the AXI clock's delay net.

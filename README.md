@@ -28,7 +28,9 @@ the repair stage, gave SIGNOFF PASS in one whole sign-off run
 `layout-5` on the partition of `layout-4`, and its sign-off run was cut
 short with the build machine. Its builds on the newer partitions
 (`layout-7` on that of `layout-6`, `layout-9` on the signed-off one) are
-recorded as far as they reached. `layout-9` routed with no violations.
+recorded as far as they reached. `layout-9` and `layout-10` routed with no
+violations, and in both the repair after routing stopped when the router
+failed with DRT-1231 on pins of cells that the repair had not touched.
 Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -140,20 +142,32 @@ review or a failing test. The die outline is fixed with it at
   input, so in shift mode the AXI registers take the clock at 855 ps and
   miss hold by up to 500 ps (`signoff-3`). The balance script now takes
   them off and feeds the input from an earlier tree net; in a trial of the
-  tree stage, shift hold at SS went from -262.3 to +17.8 ps.
+  tree stage, shift hold at SS went from -262.3 to +17.8 ps. The tree
+  stages of `layout-9` and `layout-10` took 19 such buffers off; shift
+  hold on a routed top has not been timed since.
 - With both corners loaded, the flow gives the generated AXI clocks the
   slow corner's latency at the fast corner too, so its hold repair skips
   the AXI ports and the paths between `axi_clk` and `core_clk`. Sign-off
   and flat timing find hold misses at FF at the AXI inputs only (-13.9 ps,
   `signoff-3`). The repair stage after routing (`flow/scripts/eco.tcl`)
   now runs on the top in two rounds of one corner each, with those cuts
-  lifted. Its routing step has not yet run on the top.
+  lifted. Its first round repairs the routed top of `layout-10` to an
+  estimated +0.2 ps of setup and +10.2 ps of hold at SS.
+- The repair's routing at the top stops with DRT-1231 (a pin without
+  access point) on cells that the repair did not touch, in `layout-7`,
+  `layout-9` and `layout-10`. Rerouting the named nets in a new session
+  meets another pin each time. Moved cells and changed access points were
+  ruled out (`layout-10`). The next build either repairs the top with
+  margin before detailed routing or routes every net again after the
+  repair (1 h 44 min).
 - The top's VDD drop is 8.84% on the row next to `u_chain1`, whose rail
   had no via west of the east column. The partition grid's halo is now
   0.5 um, which connects it in a floorplan trial, for the next top run.
-- The top's RTL proof leaves 292 registers without a partner and finds
-  318 next states different, all in the engine, while the final netlist
-  equals the synthesised one (`signoff-3`).
+- The top's RTL proof left 292 registers without a partner and found 318
+  next states different, all in the engine (`signoff-3`). The engine's RTL
+  was then written as synthesis builds it (commit `41a0c92`), and
+  `signoff run --only rtl` passes on the synthesised netlist. It has not
+  been run on a final netlist of the top since.
 - The top's gate-level simulation fails from random starts on an
   assertion in the partition's RTL that runs before reset reaches it; the
   fix renumbers the partition's synthesised nets and lands with its next
