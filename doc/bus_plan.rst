@@ -1,5 +1,5 @@
 .. Written by scripts/bus_plan.py from flow/bus_plan.toml and bus_plan.rst.in,
-   with the figures of the layout-1 databases. Edit those and run it again.
+   with the figures of the layout-8 (partition) and layout-10 (top, routed, before the repair) databases. Edit those and run it again.
 
 Bus plan
 ========
@@ -61,8 +61,10 @@ length there, so placed lengths understate those buses. The top's planned
 lengths are still its placed Manhattan lengths along the repeaters, rounded
 up to 5 um, and its planned layers those that global routing gave at least
 5% of a bus's guides. Both must be set again from the top's first routed
-run. The
-measured length and the figures in parentheses are from the layout-1
+run. The top's buses ``axi_write_data``, ``top_scan_out``, ``accumulator1_w``,
+``accumulator1_v_q`` and ``points_gain_sign`` were added later and take their
+figures from the routed ``layout-3`` databases, rounded the same way. The
+measured length and the figures in parentheses are from the layout-8 (partition) and layout-10 (top, routed, before the repair)
 databases, and a figure outside its tolerance is marked with an asterisk.
 
 Partition
@@ -88,7 +90,7 @@ drive both the east pins and the capture ring.
      - from
      - to
      - length, plan (um)
-     - length, layout-1 (um)
+     - length, layout-8 (partition) and layout-10 (top, routed, before the repair) (um)
      - stations
      - repeaters per bit
      - layers
@@ -96,26 +98,26 @@ drive both the east pins and the capture ring.
      - 71
      - ``cfg_*`` pins, east edge
      - settings registers
-     - 275 ± 69
-     - 271
+     - 255 ± 64
+     - 253
      - 0
-     - 11 (11)
-     - M2 M3 M4 M5 M6 M7 (M2 M3 M4 M5 M6)
+     - 5 (5)
+     - M2 M3 M4 M5 M6 M7 (M3 M4 M5 M6)
    * - ``floor_to_shaper``
      - 12
      - ``floor`` register
      - ``u_envelope_shaper``
-     - 130 ± 32
-     - 128
+     - 105 ± 26
+     - 103
      - 0
-     - 4 (4)
+     - 3 (3)
      - M2 M3 M4 (M3 M4)
    * - ``fraction_to_farrow``
      - 8
      - ``fraction`` register
      - ``u_farrow_delay``, three channels
-     - 325 ± 81
-     - 321
+     - 305 ± 76
+     - 305
      - 0
      - 5 (5)
      - M2 M3 M4 M5 M6 (M2 M4 M6)
@@ -123,35 +125,35 @@ drive both the east pins and the capture ring.
      - 36
      - ``fraction``, ``scale``, ``supply_offset`` registers
      - ``u_supply_map``
-     - 220 ± 55
-     - 217
+     - 215 ± 54
+     - 210
      - 0
      - 3 (3)
-     - M2 M3 M4 M5 M6 (M2 M3 M4 M6)
+     - M2 M3 M4 M5 M6 (M2 M4 M6)
    * - ``iq_to_delay_memory``
      - 24
      - stage 0 input register (``sample_i``, ``sample_q``)
      - I/Q delay memory write data, stage 8
-     - 110 ± 28
-     - 107
+     - 105 ± 26
+     - 103
      - 7
-     - 13 (13)
+     - 15 (15)
      - M2 M3 M4 (M2 M3 M4)
    * - ``envelope_to_delay_memory``
      - 12
      - CORDIC envelope register, stage 7
      - I/Q delay memory write data, stage 8
-     - 40 ± 10
-     - 38
+     - 50 ± 12
+     - 49
      - 0
-     - 5 (5)
-     - M2 M3 M4 M5 (M2 M3 M4)
+     - 6 (6)
+     - M2 M3 M4 (M2 M3 M4)
    * - ``table_data_datapath``
      - 272
      - table SRAM read data, both sets
      - ``u_table_read`` corner selection
-     - 235 ± 59
-     - 231
+     - 225 ± 56
+     - 223
      - 0
      - 0 (0)
      - M2 M3 M4 M5 M6 (M3 M4 M5 M6)
@@ -159,8 +161,8 @@ drive both the east pins and the capture ring.
      - 272
      - table SRAM read data, both sets
      - ``u_table_access`` read return
-     - 235 ± 59
-     - 232
+     - 230 ± 58
+     - 230
      - 0
      - 1 (1)
      - M2 M3 M4 M5 M6 (M3 M4 M5 M6)
@@ -168,107 +170,107 @@ drive both the east pins and the capture ring.
      - 90
      - ``mem_wr0_*``, ``mem_wr1_*`` pins, inner edge
      - write lane registers in ``u_table_access``
-     - 140 ± 35
-     - 135
+     - 85 ± 21
+     - 84
      - 0
-     - 7 (7)
-     - M2 M3 M4 M5 (M2 M3 M4)
+     - 6 (6)
+     - M2 M3 M4 (M2 M3 M4)
    * - ``table_write_row``
      - 352
      - write and address multiplexers in ``u_table_access``
      - table SRAM row pins
-     - 150 ± 38
-     - 146
+     - 95 ± 24
+     - 91
      - 0
-     - 2 (2)
-     - M2 M3 M4 M5 M6 (M3 M4 M5)
+     - 3 (3)
+     - M2 M3 M4 M5 M6 M7 (M3 M4 M5 M6)
    * - ``engine_requests_in``
      - 15
      - ``mem_rd_*``, ``mem_cap_*``, ``mem_swap_req`` pins, inner edge
      - ``u_table_access``, ``u_capture_unit``, ``u_swap_control``
-     - 210 ± 52
-     - 205
+     - 245 ± 61
+     - 242
      - 0
-     - 5 (5)
-     - M2 M3 M4 M5 M6 (M3 M4 M6)
+     - 4 (4)
+     - M2 M3 M4 M5 M6 (M3 M4 M5 M6)
    * - ``engine_returns_out``
      - 71
      - read data, capture and swap registers
      - ``mem_rd_*``, ``mem_cap_*``, ``mem_swap_*``, ``mem_set_valid``, ``mem_active_set`` pins
-     - 120 ± 30
-     - 116
+     - 85 ± 21
+     - 83
      - 0
      - 3 (3)
-     - M2 M3 M4 M6 (M3 M4 M6)
+     - M2 M3 M4 M6 (M2 M3 M4 M6)
    * - ``read_return_select``
      - 4
      - read request and active set registers
      - read return selection registers in ``u_table_access``
-     - 195 ± 49
-     - 194
+     - 210 ± 52
+     - 205
      - 0
      - 4 (4)
-     - M2 M3 M4 M5 M6 M7 (M2 M3 M4 M5 M6 M7)
+     - M2 M3 M4 M5 M6 M7 (M4 M5 M6)
    * - ``capture_write``
      - 64
      - ``u_capture_unit`` write data register
      - capture buffer write data
-     - 140 ± 35
-     - 138
+     - 115 ± 29
+     - 115
      - 0
-     - 10 (10)
+     - 6 (6)
      - M2 M3 M4 M5 M6 (M2 M3 M4 M5 M6)
    * - ``supply_delay``
      - 12
      - supply target register, stage 32
      - ``u_output_align`` supply register, stage 45
-     - 120 ± 30
-     - 117
+     - 115 ± 29
+     - 110
      - 12
-     - 14 (14)
+     - 17 (17)
      - M2 M3 M4 (M2 M3 M4)
    * - ``iq_to_complex_gain``
      - 24
      - Farrow I/Q output registers, stage 32
      - ``u_complex_gain``, stage 42
-     - 140 ± 35
-     - 138
+     - 105 ± 26
+     - 104
      - 9
-     - 11 (11)
+     - 17 (17)
      - M2 M3 M4 M6 (M2 M3 M4 M6)
    * - ``table_address``
      - 8
      - table index register, stage 33
      - bank address registers in ``u_table_read``
-     - 90 ± 22
-     - 88
+     - 60 ± 15
+     - 59
      - 0
-     - 2 (2)
-     - M2 M3 M4 (M4)
+     - 1 (1)
+     - M2 M3 M4 (M2 M3 M4)
    * - ``table_position``
      - 16
      - table index register, stage 33
      - ``u_output_align`` position register, stage 45
-     - 105 ± 26
-     - 104
+     - 90 ± 22
+     - 85
      - 11
-     - 15 (15)
+     - 17 (17)
      - M2 M3 M4 (M2 M3 M4)
    * - ``predistorted_iq``
      - 24
      - ``u_complex_gain`` output registers, stage 44
      - ``u_output_align`` I/Q register, stage 45
-     - 75 ± 19
-     - 73
+     - 35 ± 10
+     - 31
      - 0
-     - 1 (1)
-     - M2 M3 M4 M6 (M2 M3 M4 M6)
+     - 3 (3)
+     - M2 M3 M4 (M2 M3 M4)
    * - ``outputs``
      - 38
      - output registers in ``u_output_align``
      - ``out_*``, ``env_*`` pins, east edge
-     - 130 ± 32
-     - 128
+     - 95 ± 24
+     - 93
      - 0
      - 4 (4)
      - M2 M3 M4 M6 (M2 M4 M6)
@@ -276,11 +278,20 @@ drive both the east pins and the capture ring.
      - 24
      - I/Q output registers
      - capture ring in ``u_capture_unit``
-     - 90 ± 22
-     - 89
+     - 30 ± 10
+     - 26
      - 0
      - 4 (4)
-     - M2 M3 M4 M5 M6 (M2 M3 M4 M6)
+     - M2 M3 M4 (M2 M3 M4)
+   * - ``scan_out_west``
+     - 2
+     - last register of two scan chains, in ``u_sample_delay`` in the west third
+     - ``scan_out`` pins on the inner edge
+     - 270 ± 68
+     - 266
+     - 0
+     - 7 (7)
+     - M2 M3 M4 M6 (M2 M3 M4 M6)
 
 Top
 ---
@@ -289,8 +300,14 @@ Chain 0's observation input and chain 1's supply target cross the die,
 because the observation ports sit on the south edge and both supply targets
 on the north edge. The engine in the spine drives and reads the memory port on
 the inner edge of each partition, and the register file in the east column
-feeds chain 0's settings and the engine's memory access. Three buses inside
-the engine are planned because placement spread them past 60 um.
+feeds chain 0's settings and the engine's memory access. The AXI write data
+enters at the east end of the south edge and is registered in the register
+file. The top's own 16 scan chains end wherever stitching leaves their last
+register in the engine or the register file, and all leave the die beside the
+AXI ports, so ``top_scan_out`` is the longest bus of the top. It names its
+sources by unit rather than by register, because each stitching picks other
+last registers. Six buses inside the engine are planned because placement
+spread them past 60 um.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +317,7 @@ the engine are planned because placement spread them past 60 um.
      - from
      - to
      - length, plan (um)
-     - length, layout-1 (um)
+     - length, layout-8 (partition) and layout-10 (top, routed, before the repair) (um)
      - stations
      - repeaters per bit
      - layers
@@ -308,173 +325,218 @@ the engine are planned because placement spread them past 60 um.
      - 25
      - ``ch0_obs_*`` ports, south edge
      - ``u_chain0`` ``obs_*`` pins
-     - 160 ± 40
-     - 153
+     - 185 ± 46
+     - 181
      - 0
-     - 1 (1)
-     - M3 M4 M5 M7 (M5 M7)
+     - 3 (3)
+     - M3 M5 M7 (M5 M7)
    * - ``ch0_samples_out``
      - 25
      - ``u_chain0`` ``out_*`` pins
      - ``ch0_out_*`` ports, east edge
-     - 110 ± 28
+     - 115 ± 29
      - 110
      - 0
      - 1 (1)
-     - M3 M4 (M2 M3 M4 \*)
+     - M3 M4 M5 (M3 M4 M5)
    * - ``ch1_samples_out``
      - 25
      - ``u_chain1`` ``out_*`` pins
      - ``ch1_out_*`` ports, east edge
-     - 115 ± 29
-     - 115
+     - 120 ± 30
+     - 117
      - 0
      - 2 (2)
-     - M3 M4 M5 (M2 M3 M4 M5 \*)
+     - M3 M4 M5 (M3 M4 M5)
    * - ``ch1_supply_out``
      - 13
      - ``u_chain1`` ``env_*`` pins
      - ``ch1_env_*`` ports, north edge
-     - 175 ± 44
-     - 246 \*
+     - 215 ± 54
+     - 213
      - 0
-     - 1 (3)
-     - M3 M4 M5 (M3 M5 M7 \*)
+     - 2 (2)
+     - M3 M5 M6 M7 (M3 M5 M7)
    * - ``ch0_settings``
      - 71
      - chain 0 settings in ``u_regs``
      - ``u_chain0`` ``cfg_*`` pins
-     - 90 ± 22
-     - 88
+     - 140 ± 35
+     - 137
      - 0
      - 2 (2)
-     - M3 M4 M5 M7 (M3 M5 M7)
+     - M3 M4 M5 M6 M7 (M5 M7)
    * - ``ch0_engine_requests``
      - 15
      - ``u_engine`` memory access and control
      - ``u_chain0`` ``mem_rd_*``, ``mem_cap_*``, ``mem_swap_req`` pins
-     - 145 ± 36
-     - 175
+     - 170 ± 42
+     - 168
      - 0
-     - 3 (2)
-     - M2 M3 M4 M5 (M2 M3 M4 M5)
+     - 3 (3)
+     - M4 M5 M6 (M4 M5)
    * - ``ch1_engine_requests``
      - 15
      - ``u_engine`` memory access and control
      - ``u_chain1`` ``mem_rd_*``, ``mem_cap_*``, ``mem_swap_req`` pins
-     - 120 ± 30
-     - 146
+     - 160 ± 40
+     - 159
      - 0
-     - 2 (2)
-     - M2 M3 M4 M5 (M4 M5 M6 \*)
+     - 3 (3)
+     - M3 M4 M5 M6 (M4 M6)
    * - ``ch0_table_write``
      - 45
      - ``u_engine`` point pass and memory access
      - ``u_chain0`` ``mem_wr*`` pins
-     - 60 ± 15
-     - 51
+     - 45 ± 11
+     - 44
      - 0
      - 0 (0)
-     - M3 M5 (M3 M5)
+     - M5 (M5)
    * - ``ch0_engine_returns``
      - 71
      - ``u_chain0`` ``mem_*`` outputs
      - ``u_engine``, ``u_regs``
-     - 185 ± 46
-     - 196
+     - 195 ± 49
+     - 190
      - 0
-     - 2 (3)
-     - M2 M3 M4 M5 (M2 M3 M4 M5)
+     - 2 (2)
+     - M3 M4 M5 M6 (M4 M5 M6)
    * - ``ch1_engine_returns``
      - 71
      - ``u_chain1`` ``mem_*`` outputs
      - ``u_engine``, ``u_regs``
-     - 120 ± 30
-     - 149
+     - 170 ± 42
+     - 169
      - 0
-     - 1 (2)
-     - M2 M3 M4 M5 (M2 M3 M4 M5)
+     - 2 (2)
+     - M3 M4 M5 M6 (M3 M4 M5)
    * - ``ch0_scan_in``
      - 8
      - ``scan_in[7:0]`` ports, south edge
      - ``u_chain0`` ``scan_in`` pins
-     - 170 ± 42
-     - 163
+     - 195 ± 49
+     - 190
      - 0
-     - 1 (1)
-     - M4 M5 M7 (M4 M5 M7)
+     - 3 (3)
+     - M5 M6 M7 (M5 M6 M7)
    * - ``ch1_scan_in``
      - 8
      - ``scan_in[15:8]`` ports, south edge
      - ``u_chain1`` ``scan_in`` pins
-     - 65 ± 16
-     - 76
+     - 70 ± 18
+     - 68
      - 0
      - 1 (1)
-     - M3 M4 (M2 M3 M4 M5 \*)
+     - M3 M4 M5 M6 (M3 M4 M5 M6)
    * - ``ch0_scan_out``
      - 8
      - ``u_chain0`` ``scan_out`` pins
      - ``scan_out[7:0]`` ports, south edge
-     - 180 ± 45
-     - 170
+     - 185 ± 46
+     - 183
      - 0
      - 1 (1)
-     - M3 M4 M5 (M3 M4 M5 M7 \*)
+     - M4 M5 M6 M7 (M5 M6 M7)
    * - ``ch1_scan_out``
      - 8
      - ``u_chain1`` ``scan_out`` pins
      - ``scan_out[15:8]`` ports, south edge
-     - 65 ± 16
-     - 71
+     - 70 ± 18
+     - 70
      - 0
      - 1 (1)
-     - M3 M4 (M2 M3 M4 \*)
+     - M4 M5 M6 (M4 M5)
+   * - ``top_scan_out``
+     - 16
+     - last register of each top scan chain, in ``u_engine`` and ``u_regs``
+     - ``scan_out[31:16]`` ports, south edge
+     - 420 ± 105
+     - 415
+     - 0
+     - 7 (7)
+     - M2 M3 M4 M5 M6 (M2 M4 M5 M6)
+   * - ``axi_write_data``
+     - 32
+     - ``s_axi_wdata`` ports, south edge
+     - memory write data register in ``u_regs`` (``mem_wdata``)
+     - 55 ± 14
+     - 54
+     - 0
+     - 1 (1)
+     - M2 M3 M4 M5 (M2 M3 M4 M5)
    * - ``axi_memory_request``
      - 30
      - memory request registers in ``u_regs`` (``mem_req``, ``mem_write``, ``mem_wdata``, ``request_address``)
      - ``u_engine`` memory access
-     - 245 ± 61
-     - 323 \*
+     - 280 ± 70
+     - 279
      - 0
-     - 5 (6)
-     - M2 M3 M4 M5 M6 (M2 M3 M4)
+     - 5 (5)
+     - M2 M3 M4 M5 M6 M7 (M4 M5 M6)
    * - ``axi_memory_response``
      - 34
      - ``u_engine`` memory access (``mem_ack``, ``mem_rdata``, ``mem_resp``)
      - ``u_regs`` read data and response
-     - 200 ± 50
-     - 189
+     - 195 ± 49
+     - 193
      - 0
      - 3 (3)
-     - M2 M3 M4 M5 M6 (M2 M4 M6)
+     - M2 M4 M5 M6 M7 (M2 M4 M6)
    * - ``accumulator0_ring_x``
      - 560
      - ``u_accumulator0`` x ring word
      - next word of the ring
-     - 75 ± 19
-     - 73
+     - 70 ± 18
+     - 66
      - 0
-     - 2 (2)
-     - M1 M2 M3 M4 (M1 M2 M3 M4)
+     - 3 (3)
+     - M2 M3 M4 M6 (M2 M3 M4)
    * - ``accumulator1_digits``
      - 4
      - ``u_accumulator1`` pair register
      - supply and envelope index digit registers
-     - 70 ± 18
-     - 99 \*
+     - 90 ± 22
+     - 86
      - 0
-     - 1 (2)
-     - M2 M3 M4 (M4 M6 \*)
+     - 2 (2)
+     - M2 M3 M4 M6 (M2 M3 M4 M6)
+   * - ``accumulator1_w``
+     - 24
+     - ``u_accumulator1`` total register
+     - w operand register (``w_q``)
+     - 50 ± 12
+     - 49
+     - 0
+     - 2 (2)
+     - M2 M3 M4 (M2 M3 M4)
+   * - ``accumulator1_v_q``
+     - 25
+     - ``u_accumulator1`` total register
+     - vQ operand register (``v_q_q``)
+     - 50 ± 12
+     - 49
+     - 0
+     - 2 (2)
+     - M2 M3 M4 (M2 M3 M4)
    * - ``points_d3``
      - 30
      - ``u_points`` d register
      - ``u_points`` d3 register
-     - 75 ± 19
-     - 61
+     - 85 ± 21
+     - 83
      - 0
      - 3 (3)
-     - M1 M2 M3 M4 (M2 M3 M4)
+     - M2 M3 M4 (M2 M3 M4)
+   * - ``points_gain_sign``
+     - 2
+     - ``u_points`` N register sign bits, both parts
+     - ``u_points`` write data sign bits
+     - 85 ± 21
+     - 82
+     - 0
+     - 2 (2)
+     - M3 M4 (M3 M4)
 
 The input samples of both chains, chain 1's observation input, chain 0's
 supply target, chain 1's settings and chain 1's table write lane stay within

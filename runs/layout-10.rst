@@ -95,3 +95,17 @@ take old nets apart. Two are open: repair the top with margin before
 detailed routing, so that the stage after it has little or nothing to
 change, or route every net of the top again from its guides after the
 repair, which took 1 h 44 min here and is known to end with no violation.
+
+Bus plan
+--------
+
+The top's part of ``flow/bus_plan.toml`` was set from this build's routed
+database before the repair with ``scripts/bus_plan.py --rebaseline``, which
+changed 51 lines of figures (15 had been off), and ``doc/bus_plan.rst`` was
+written from it and the partition of ``layout-8``::
+
+    top: 29 buses over 60 um found, 29 of them in the plan
+    bus plan: every check passed
+
+The repair changes hold buffers and drivers on a few nets, so the check has
+to be run again on the top's final database once one exists.

@@ -176,11 +176,11 @@ review or a failing test. The die outline is fixed with it at
   (`signoff-7`). The threshold swap after the repair skips paths to ports,
   because OpenSTA crashes on their points, so nothing in the flow works on
   that path.
-- The bus plan's partition part is set from `layout-8` and its check
-  passes (20 buses over 60 um, all planned). The top's part still has the
-  figures of `layout-3`, 20 of which were off the routed database
-  (`signoff-3`), and `doc/bus_plan.rst` is to be written again once a top
-  on this partition is routed.
+- The bus plan's partition part is set from `layout-8` (20 buses over
+  60 um) and its top part from the routed database of `layout-10` before
+  the repair (29 buses), and both pass on those databases;
+  `doc/bus_plan.rst` is written from them. `make bus-plan` reads the top's
+  final database, which no build on this partition has made yet.
 - `signoff/pending` lists every check that fails, with its figure or cause.
 
 `runs/` holds the run table and a record of each run behind the figures
