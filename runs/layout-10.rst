@@ -101,8 +101,9 @@ Bus plan
 
 The top's part of ``flow/bus_plan.toml`` was set from this build's routed
 database before the repair with ``scripts/bus_plan.py --rebaseline``, which
-changed 51 lines of figures (15 had been off), and ``doc/bus_plan.rst`` was
-written from it and the partition of ``layout-8``::
+changed 51 lines of figures (15 of its checks had failed on this
+database), and ``doc/bus_plan.rst`` was written from it and the partition
+of ``layout-8``::
 
     top: 29 buses over 60 um found, 29 of them in the plan
     bus plan: every check passed
