@@ -16,7 +16,8 @@ top's own, so the top ran again from its floorplan.
      - result
      - time
    * - floorplan, placement
-     - both databases byte for byte as in ``layout-9``
+     - both databases the same size to the byte as in ``layout-9`` (not
+       compared further)
      - 2 min, 6 min
    * - clock tree
      - 1,382 hold buffers; the balance lines as in ``layout-9``
