@@ -133,6 +133,13 @@ top-power-sources: $(FLOW_TOP_BUILD)/floorplan.odb
 top-check: $(FLOW_TOP_BUILD)/placed.odb $(FLOW_CHAIN_BUILD)/placed.odb
 	openroad -python -no_splash -exit $(FLOW_DIR)/../scripts/check_floorplan.py top $^
 
+# Repair settings that only the repair stage reads. They stay out of the
+# level's config.mk, because every setting there reruns the level from its
+# floorplan. The top routes every net again after its repair rounds, since
+# its incremental route stopped on DRT-1231 in every try (layout-9 and
+# layout-10), and then swaps buffers to SLVT on paths short of setup.
+FLOW_ECO_top := ECO_ROUTE=whole ECO_SWAP_MODE=func ECO_SWAP_SETUP_MARGIN=5 ECO_SWAP_HOLD_MARGIN=10
+
 # Clock tree, routing, repair, fill and GDS, the same at both levels.
 # $(1) level, $(2) the database that the final stage reads: eco, or route to
 # leave the repair out
@@ -161,11 +168,11 @@ $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.stamp
 # Repair after routing, with extracted parasitics, on a copy of the routed
 # database. It writes 5_route.odb and 5_route.sdc again for the final stage.
 $(FLOW_BUILD)/$(1)/eco.stamp: $(FLOW_BUILD)/$(1)/route.odb flow-stamps-always
-	$$(call flow_stamp,$(1),route,--own,$$< $(FLOW_DIR)/scripts/eco.tcl)
+	$$(call flow_stamp,$(1),route,--own,$$< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/flow.mk)
 
 $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.stamp
 	$$(call flow_orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_INPUT=$(FLOW_BUILD)/$(1)/route.odb)
+	  ECO_INPUT=$(FLOW_BUILD)/$(1)/route.odb $(FLOW_ECO_$(1)))
 	cp $$(call flow_results,$(1))/5_route.odb $$@
 
 $(FLOW_BUILD)/$(1)/final.stamp: $(FLOW_BUILD)/$(1)/$(2).odb flow-stamps-always

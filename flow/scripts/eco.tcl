@@ -493,9 +493,30 @@ if {$step eq "repair"} {
 # The liberty and timing data stay out of this session to leave room for
 # the router.
 if {$step eq "route"} {
-  lassign $arguments placed routed
+  lassign $arguments placed routed scope
   log_cmd read_db {*}[hier_options] $placed
   set block [ord::get_db_block]
+
+  # Every net from its guides
+  if {$scope eq "whole"} {
+    set removed 0
+    set unguided 0
+    foreach net [$block getNets] {
+      if {![signal_net $net]} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+          [llength [$net getGuides]] == 0} {
+        incr unguided
+      }
+    }
+    if {$unguided > 0} {
+      error "$unguided signal nets have no guides"
+    }
+    puts "Wires of $removed signal nets removed, their guides kept"
+  }
 
   set route_args ""
   append_env_var route_args dbProcessNode -db_process_node 1
@@ -534,6 +555,9 @@ if {$step eq "route"} {
   utl::teeStringBegin
   set failed [catch {log_cmd detailed_route {*}$route_args} message]
   set text [utl::teeStringEnd]
+  if {$failed && $scope eq "whole"} {
+    error "detailed_route failed: $message"
+  }
   if {$failed} {
     set stripped 0
     foreach line [split "$text\n$message" \n] {
@@ -585,7 +609,9 @@ if {$step eq "route"} {
       incr rerouted
     }
   }
-  puts "Routing changed the wires of $rerouted of the [dict size $kept] nets that kept theirs"
+  if {$scope ne "whole"} {
+    puts "Routing changed the wires of $rerouted of the [dict size $kept] nets that kept theirs"
+  }
   set violations [drt::detailed_route_num_drvs]
   if {$violations > 0} {
     error "detailed_route left $violations violations, see $::env(REPORTS_DIR)/5_eco_drc.rpt"
@@ -733,6 +759,10 @@ set rounds [list [list $::env(CORNERS) {design setup hold}]]
 if {[env_var_exists_and_non_empty ECO_ROUNDS]} {
   set rounds $::env(ECO_ROUNDS)
 }
+# With ECO_ROUTE = whole, each round repairs the placed database of the
+# round before, and every signal net is routed again once, after the last
+# round. The top's incremental route stopped on DRT-1231 in every try.
+set whole [expr {[env_var_exists_and_non_empty ECO_ROUTE] && $::env(ECO_ROUTE) eq "whole"}]
 set database $input
 set number 0
 foreach round $rounds {
@@ -741,6 +771,10 @@ foreach round $rounds {
   set spef $objects/${name}_before.spef
   session extract $database $spef
   session repair $database $spef $objects/${name}_placed.odb $repairs
+  if {$whole} {
+    set database $objects/${name}_placed.odb
+    continue
+  }
   # The route step removes the wires named by DRT-1231 and leaves a marker
   for {set attempt 1} {1} {incr attempt} {
     file delete -force $objects/${name}_placed.odb.stripped
@@ -753,6 +787,10 @@ foreach round $rounds {
   set database $objects/${name}_routed.odb
 }
 unset ::session_corners
+if {$whole} {
+  session route $database $objects/5_eco_routed.odb whole
+  set database $objects/5_eco_routed.odb
+}
 session extract $database $objects/5_eco_after.spef
 if {[env_var_exists_and_non_empty ECO_SWAP_MODE]} {
   set ::session_mode $::env(ECO_SWAP_MODE)
