@@ -138,7 +138,7 @@ top-check: $(FLOW_TOP_BUILD)/placed.odb $(FLOW_CHAIN_BUILD)/placed.odb
 # floorplan. The top routes every net again after its repair rounds, since
 # its incremental route stopped on DRT-1231 in every try (layout-9 and
 # layout-10), and then swaps buffers to SLVT on paths short of setup.
-FLOW_ECO_top := ECO_ROUTE=whole ECO_SWAP_MODE=func ECO_SWAP_SETUP_MARGIN=5 ECO_SWAP_HOLD_MARGIN=10
+FLOW_ECO_top := ECO_ROUTE=whole ECO_SWAP_MODE=func ECO_SWAP_METHOD=repair ECO_SWAP_SETUP_MARGIN=5 ECO_SWAP_HOLD_MARGIN=10
 
 # Clock tree, routing, repair, fill and GDS, the same at both levels.
 # $(1) level, $(2) the database that the final stage reads: eco, or route to

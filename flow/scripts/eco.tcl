@@ -632,6 +632,71 @@ if {$step eq "route"} {
 # the endpoint's hold slack stays above the hold margin at every corner.
 # Only buffers that drive a single pin are taken, so that no other path
 # slows down or loses hold.
+#
+# With ECO_SWAP_METHOD = repair, the resizer swaps the threshold of any cell
+# on the failing paths instead, and nothing else. The top's failing paths
+# have no such buffer, and walking their points crashed OpenSTA in a
+# session of two corners (Path::prevArc). The resizer checks no hold slack
+# here, so the figures after the stage must be read at each corner.
+proc flavour_free {name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $name {} base
+  return $base
+}
+
+if {$step eq "swap" && [env_var_exists_and_non_empty ECO_SWAP_METHOD] &&
+    $::env(ECO_SWAP_METHOD) eq "repair"} {
+  lassign $arguments routed spef swapped
+  read_design $routed
+  read_timing $spef
+  report_figures "Before swap"
+  set block [ord::get_db_block]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+
+  # Run as on a placed design, for the reason given in the repair step
+  rename design_is_routed routed_check
+  proc design_is_routed {args} {
+    return 0
+  }
+  try {
+    log_cmd repair_timing -setup -sequence vt_swap \
+      -setup_margin $::env(ECO_SWAP_SETUP_MARGIN) \
+      -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
+      -skip_buffer_removal -skip_last_gasp -verbose
+  } finally {
+    rename design_is_routed {}
+    rename routed_check design_is_routed
+  }
+
+  # Only the threshold may change, or the wires would no longer fit
+  set swapped_count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      error "the swap added $name"
+    }
+    set before [dict get $masters $name]
+    set after [[$inst getMaster] getName]
+    if {$before eq $after} continue
+    if {[flavour_free $before] ne [flavour_free $after]} {
+      error "the swap changed $name from $before to $after"
+    }
+    incr swapped_count
+  }
+  if {[dict size $masters] != [llength [$block getInsts]]} {
+    error "the swap removed cells"
+  }
+  puts "Threshold swap: $swapped_count cells swapped"
+  report_figures "After swap"
+  log_cmd write_db $swapped
+  exit
+}
+
 if {$step eq "swap"} {
   lassign $arguments routed spef swapped
   read_design $routed
