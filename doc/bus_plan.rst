@@ -1,5 +1,5 @@
 .. Written by scripts/bus_plan.py from flow/bus_plan.toml and bus_plan.rst.in,
-   with the figures of the layout-8 (partition) and layout-10 (top, routed, before the repair) databases. Edit those and run it again.
+   with the figures of the layout-8 (partition) and layout-11 (top) databases. Edit those and run it again.
 
 Bus plan
 ========
@@ -64,7 +64,7 @@ up to 5 um, and its planned layers those that global routing gave at least
 run. The top's buses ``axi_write_data``, ``top_scan_out``, ``accumulator1_w``,
 ``accumulator1_v_q`` and ``points_gain_sign`` were added later and take their
 figures from the routed ``layout-3`` databases, rounded the same way. The
-measured length and the figures in parentheses are from the layout-8 (partition) and layout-10 (top, routed, before the repair)
+measured length and the figures in parentheses are from the layout-8 (partition) and layout-11 (top)
 databases, and a figure outside its tolerance is marked with an asterisk.
 
 Partition
@@ -90,7 +90,7 @@ drive both the east pins and the capture ring.
      - from
      - to
      - length, plan (um)
-     - length, layout-8 (partition) and layout-10 (top, routed, before the repair) (um)
+     - length, layout-8 (partition) and layout-11 (top) (um)
      - stations
      - repeaters per bit
      - layers
@@ -317,7 +317,7 @@ spread them past 60 um.
      - from
      - to
      - length, plan (um)
-     - length, layout-8 (partition) and layout-10 (top, routed, before the repair) (um)
+     - length, layout-8 (partition) and layout-11 (top) (um)
      - stations
      - repeaters per bit
      - layers
@@ -353,7 +353,7 @@ spread them past 60 um.
      - ``u_chain1`` ``env_*`` pins
      - ``ch1_env_*`` ports, north edge
      - 215 ± 54
-     - 213
+     - 212
      - 0
      - 2 (2)
      - M3 M5 M6 M7 (M3 M5 M7)
@@ -362,7 +362,7 @@ spread them past 60 um.
      - chain 0 settings in ``u_regs``
      - ``u_chain0`` ``cfg_*`` pins
      - 140 ± 35
-     - 137
+     - 138
      - 0
      - 2 (2)
      - M3 M4 M5 M6 M7 (M5 M7)
@@ -398,7 +398,7 @@ spread them past 60 um.
      - ``u_chain0`` ``mem_*`` outputs
      - ``u_engine``, ``u_regs``
      - 195 ± 49
-     - 190
+     - 191
      - 0
      - 2 (2)
      - M3 M4 M5 M6 (M4 M5 M6)
@@ -415,7 +415,7 @@ spread them past 60 um.
      - 8
      - ``scan_in[7:0]`` ports, south edge
      - ``u_chain0`` ``scan_in`` pins
-     - 195 ± 49
+     - 190 ± 48
      - 190
      - 0
      - 3 (3)
@@ -442,7 +442,7 @@ spread them past 60 um.
      - 8
      - ``u_chain1`` ``scan_out`` pins
      - ``scan_out[15:8]`` ports, south edge
-     - 70 ± 18
+     - 75 ± 19
      - 70
      - 0
      - 1 (1)
@@ -460,10 +460,10 @@ spread them past 60 um.
      - 32
      - ``s_axi_wdata`` ports, south edge
      - memory write data register in ``u_regs`` (``mem_wdata``)
-     - 55 ± 14
-     - 54
+     - 60 ± 15
+     - 58
      - 0
-     - 1 (1)
+     - 4 (4)
      - M2 M3 M4 M5 (M2 M3 M4 M5)
    * - ``axi_memory_request``
      - 30
@@ -497,16 +497,16 @@ spread them past 60 um.
      - ``u_accumulator1`` pair register
      - supply and envelope index digit registers
      - 90 ± 22
-     - 86
+     - 85
      - 0
      - 2 (2)
-     - M2 M3 M4 M6 (M2 M3 M4 M6)
+     - M2 M3 M4 M6 (M3 M4 M6)
    * - ``accumulator1_w``
      - 24
      - ``u_accumulator1`` total register
      - w operand register (``w_q``)
-     - 50 ± 12
-     - 49
+     - 55 ± 14
+     - 50
      - 0
      - 2 (2)
      - M2 M3 M4 (M2 M3 M4)
