@@ -299,3 +299,24 @@ run is the ``.rst`` file of its name.
      - 808,243 vias, 502.2 mm
      - no STA-1652 left; the repair's routing stopped on DRT-1231 at data
        pins in two tries; no final stage
+   * - ``layout-11``
+     - top: repair rounds placed, every net routed again once, threshold
+       swap, final stage
+     - -16.8 (flow, after the whole route); +5.0 (flow, after the swap)
+     - 0
+     - +7.4 (FF, flow)
+     - 0
+     - 0 (router)
+     - 10,792 um2 of cells at the top, 502.5 mm, 810,240 vias
+     - first final database of the top on the signed-off partition; a
+       later buffer trial stopped on DRT-1231
+   * - ``signoff-8``
+     - ``signoff run`` on the top of ``layout-11``
+     - +5.0 (SS, func)
+     - 0
+     - +7.4 (FF)
+     -
+     - pass
+     - 65,715 cells without buffers and ties
+     - SIGNOFF OPEN, 27 checks pass; open: size, clock slew 83.7 ps at
+       the divider's register

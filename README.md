@@ -12,7 +12,7 @@ with its ten SRAM macros, hardened once and placed twice, and `etdfe_top`.
 
 ![etdfe_top after routing](doc/images/etdfe_top_final.png)
 
-*The die after routing (run `layout-5`), 338.04 x 169.02 um, cells only:
+*The die after routing (run `layout-11`), 338.04 x 169.02 um, cells only:
 `u_chain0` north and `u_chain1` south (mirrored), each with its SRAM row
 along the spine and its I/Q delay memory in the west third, the engine in
 the spine and the register file and clock root in the east column. Made by
@@ -22,16 +22,14 @@ both levels.*
 **Status: not signed off.** RTL freeze is declared, with the die outline of
 338.04 x 169.02 um (57,134 um2, derived in `doc/specification.rst`). The
 partition `etdfe_chain` is signed off: its build by `make` in run
-`layout-8`, with the clock trees of `clock-2` and the threshold swap after
-the repair stage, gave SIGNOFF PASS in one whole sign-off run
-(`signoff-7`, 27 checks). The top is not: it was last routed in
-`layout-5` on the partition of `layout-4`, and its sign-off run was cut
-short with the build machine. Its builds on the newer partitions
-(`layout-7` on that of `layout-6`, `layout-9` on the signed-off one) are
-recorded as far as they reached. `layout-9` and `layout-10` routed with no
-violations, and in both the repair after routing stopped when the router
-failed with DRT-1231 on pins of cells that the repair had not touched.
-Every miss stands in `signoff/pending` with its figure and cause.
+`layout-8` gave SIGNOFF PASS in one whole sign-off run (`signoff-7`, 27
+checks). The top, built on that partition in `layout-11`, gave SIGNOFF
+OPEN in its first whole sign-off run (`signoff-8`): 27 checks pass, setup
+and hold included, and two stay open. It is three times its planned size,
+and the clock pin of the AXI clock divider's register sees an 83.7 ps edge
+at TT against 60. The project's flat insertion check also fails on 212
+engine registers. Every miss stands in `signoff/pending` with its figure
+and cause.
 
 ## Targets and results
 
@@ -44,23 +42,26 @@ Every miss stands in `signoff/pending` with its figure and cause.
 | refit after both captures | 256 + 2048 / LANES cycles | 2284 against 2304 (LANES = 1) | `verify-1`, bench `test=refit` |
 | RTL coverage, lines and branches | at least 90% | top 100% and 99.9%, partition 100% and 100% | `verify-1` |
 | partition cells at synthesis | plan 21,000, limit 63,000 | 45,685 | `layout-6`, `layout-8` |
-| top cells | plan 8,000, limit 24,000 | **71,428 at synthesis, 65,778 in the final netlist without buffers and ties (over)** | `layout-7`, `signoff-3` |
+| top cells | plan 8,000, limit 24,000 | **71,426 at synthesis, 65,715 in the final netlist without buffers and ties (over)** | `signoff-8` |
 | die outline | about 2:1 at 53% | 338.04 x 169.02 um, 53.05% | `layout-1` |
 | partition setup at SS, func | met | +0.3 ps, at the output `out_q[1]` | `signoff-7` |
 | partition hold at FF | met | +12.5 ps | `signoff-7` |
 | partition slew, capacitance | within Liberty's limits | pass, 0 pins over; clock slew 56.1 ps at TT against 60 | `signoff-7` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff-7` |
-| top setup at SS, func | met | **-28.4 ps, 23 endpoints, routed before repair** (flat across both levels on `layout-3`: -48.2 ps) | `layout-5`, `signoff-3` |
-| top hold, func and shift | met | **-70.0 ps at SS in func (1 endpoint, `scan_in[31]`), -14.2 ps at FF (34, AXI inputs); shift -66.5 ps at SS (1) and -39.3 ps at FF (37)**, routed before repair | `layout-5` |
-| clock insertion delay | 350 ps, 420 ps through the divider | **core_clk up to 428.4 ps at SS, 12,207 pins over 350 ps**; axi_clk up to 406.2 ps and `s_axi_aclk` at 386.0 ps; tree trials on placement copies 370.3 ps | `signoff-3`, `make clock-insertion`; `clock-2` |
+| top clock slew at TT | at most 60 ps | **83.7 ps at the AXI divider's register, 6 pins over** | `signoff-8` |
+| port-register skew, top | 50 ps (core_clk), 100 ps (axi_clk) | 38.0 ps and 67.7 ps at SS | `signoff-8` |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN, 27 checks pass; open: size, clocks** | `signoff-8` |
+| top setup at SS, func | met | +5.0 ps (flat across both levels: +5.0 ps) | `signoff-8`, `make flat-timing` |
+| top hold, func and shift | met | func +32.4 ps at SS and +7.4 ps at FF; shift +32.4 ps at SS and +7.4 ps at FF (flat: +31.1 and +7.4 ps in shift) | `signoff-8`, `make flat-timing` |
+| clock insertion delay | 350 ps, 420 ps through the divider | **core_clk up to 399.6 ps at SS, 212 engine register pins over 350 ps**; partition registers up to 333.8 ps; axi_clk up to 373.0 ps and `s_axi_aclk` at 355.9 ps | `signoff-8`, `make clock-insertion` |
 | port-register skew, partition | at most 50 ps | 26.8 ps | `signoff-7` |
-| SLVT share of cells | at most 32% | partition 0.78%, top 2.51% | `signoff-3`, `layout-5`, `make utilization` |
+| SLVT share of cells | at most 32% | partition 0.78%, top 2.74%, die 1.62% | `layout-11`, `make utilization` |
 | static IR drop, partition | 0.5% (of the 3%) | 0.466% | `signoff-7` |
-| static IR drop, top | 2.5% | **VDD 8.84% on one row next to a partition, every other row within 1.4%**; VSS 1.29% | `signoff-3` |
+| static IR drop, top | 2.5% | VDD 1.26%, VSS 1.29% | `signoff-8` |
 | DRC, LVS, antennas, partition | clean | pass (LVS by trace; the kit has no antenna rules) | `signoff-7` |
-| DRC, LVS, top | clean | pass (DRC on 116 of 578 windows, LVS by trace) | `signoff-3` |
-| power, sustained workload | | 136.4 mW, both partitions at their own 65.2 mW | `signoff-3` |
-| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658 (`layout-8`); top 15 x 653 or 654 and 1 x 425 (`layout-3`); all 32 chains at the top's ports shift in the final netlists (`layout-5`) | `layout-8`, `layout-3`, `layout-5` |
+| DRC, LVS, top | clean | pass (LVS by trace) | `signoff-8` |
+| power, sustained workload | | 135.8 mW | `signoff-8` |
+| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658 (`layout-8`); top 15 x 653 or 654 and 1 x 425 (`layout-3`); all 32 chains at the top's ports shift in the final netlists (`layout-11`) | `layout-8`, `layout-3`, `layout-11` |
 
 ## Repository
 
@@ -117,7 +118,10 @@ again only when the content of its inputs changes: `chain-synth`,
 `chain-eco` (the repair after routing), `chain-final`, `chain-views`, and
 the same for `top` without views. The top's repair runs in two rounds of
 one corner each (slow, then fast), because its generated AXI clocks are
-timed wrongly with both corners loaded.
+timed wrongly with both corners loaded. It places both rounds' repairs
+first and then routes every net of the top once from its guides, since
+its incremental route stops on DRT-1231, and ends with a threshold swap
+that changes no wire.
 `make handoff` writes the top's hand-off views into `build/handoff/`, and
 `make top-power-sources` the bump feed points for the top's drop analysis.
 `make cases` regenerates the test cases.
@@ -130,57 +134,28 @@ review or a failing test. The die outline is fixed with it at
 
 ## Open items
 
-- The top level is three times its size limit (65,778 cells in its final
+- The top level is three times its size limit (65,715 cells in its final
   netlist against 24,000; plan 8,000). The engine's float solver, point
   pass and sums take about 65,000 cells. Cutting it is an architecture
   change of the engine and goes through the design review first.
-- Insertion delay is over the 350 ps allowed: the partitions' registers
-  reach 428 ps (the trunk to their pins and their own tree of up to
-  227 ps), and the top's registers are balanced to them (`signoff-3`). It
-  needs a shorter tree at both levels.
-- The tree builder put 21 delay buffers ahead of the clock mux's test
-  input, so in shift mode the AXI registers take the clock at 855 ps and
-  miss hold by up to 500 ps (`signoff-3`). The balance script now takes
-  them off and feeds the input from an earlier tree net; in a trial of the
-  tree stage, shift hold at SS went from -262.3 to +17.8 ps. The tree
-  stages of `layout-9` and `layout-10` took 19 such buffers off; shift
-  hold on a routed top has not been timed since.
-- With both corners loaded, the flow gives the generated AXI clocks the
-  slow corner's latency at the fast corner too, so its hold repair skips
-  the AXI ports and the paths between `axi_clk` and `core_clk`. Sign-off
-  and flat timing find hold misses at FF at the AXI inputs only (-13.9 ps,
-  `signoff-3`). The repair stage after routing (`flow/scripts/eco.tcl`)
-  now runs on the top in two rounds of one corner each, with those cuts
-  lifted. Its first round repairs the routed top of `layout-10` to an
-  estimated +0.2 ps of setup and +10.2 ps of hold at SS.
-- The repair's routing at the top stops with DRT-1231 (a pin without
-  access point) on cells that the repair did not touch, in `layout-7`,
-  `layout-9` and `layout-10`. Rerouting the named nets in a new session
-  meets another pin each time. Moved cells and changed access points were
-  ruled out (`layout-10`). The next build either repairs the top with
-  margin before detailed routing or routes every net again after the
-  repair (1 h 44 min).
-- The top's VDD drop is 8.84% on the row next to `u_chain1`, whose rail
-  had no via west of the east column. The partition grid's halo is now
-  0.5 um, which connects it in a floorplan trial, for the next top run.
-- The top's RTL proof left 292 registers without a partner and found 318
-  next states different, all in the engine (`signoff-3`). The engine's RTL
-  was then written as synthesis builds it (commit `41a0c92`), and
-  `signoff run --only rtl` passes on the synthesised netlist. It has not
-  been run on a final netlist of the top since.
-- The top's gate-level simulation fails from random starts on an
-  assertion in the partition's RTL that runs before reset reaches it; the
-  fix renumbers the partition's synthesised nets and lands with its next
-  rebuild (`signoff-3`).
+- The AXI clock divider's register takes `core_clk` straight from the
+  port's net, about 100 um from the port, and its clock pin sees 83.7 ps
+  at TT against 60 (five leaf pins at 60.4 to 61.1 ps). A buffer beside the
+  port, tried after routing, stopped the top's incremental route on
+  DRT-1231 even with two changed nets (`layout-11`), so the fix belongs in
+  the top's clock scripts at the tree stage.
+- Flat insertion delay at SS reaches 399.6 ps at 212 engine registers
+  behind the top's clock gates, against 350 ps. Every partition register
+  and macro is within 334 ps. The gated engine branches need a shorter tree.
+- The top's incremental detailed route after a repair stops on DRT-1231
+  (a pin without access point) on pins that the repair did not touch, in
+  `layout-7`, `layout-9`, `layout-10` and `layout-11`. The repair stage
+  therefore routes every net again (1 h 41 min), which moved setup by
+  17 ps, and the threshold swap recovered it. The router's cause was not
+  traced.
 - The partition meets setup at SS by 0.3 ps, at the output `out_q[1]`
-  (`signoff-7`). The threshold swap after the repair skips paths to ports,
-  because OpenSTA crashes on their points, so nothing in the flow works on
-  that path.
-- The bus plan's partition part is set from `layout-8` (20 buses over
-  60 um) and its top part from the routed database of `layout-10` before
-  the repair (29 buses), and both pass on those databases;
-  `doc/bus_plan.rst` is written from them. `make bus-plan` reads the top's
-  final database, which no build on this partition has made yet.
+  (`signoff-7`). The buffer swap skips paths to ports, because OpenSTA
+  crashes on their points.
 - `signoff/pending` lists every check that fails, with its figure or cause.
 
 `runs/` holds the run table and a record of each run behind the figures
