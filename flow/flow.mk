@@ -140,6 +140,14 @@ top-check: $(FLOW_TOP_BUILD)/placed.odb $(FLOW_CHAIN_BUILD)/placed.odb
 # layout-10), and then swaps buffers to SLVT on paths short of setup.
 FLOW_ECO_top := ECO_ROUTE=whole ECO_SWAP_MODE=func ECO_SWAP_METHOD=repair ECO_SWAP_SETUP_MARGIN=5 ECO_SWAP_HOLD_MARGIN=10
 
+# The top's clock tree is changed on the routed database ahead of the
+# repair rounds (flow/top/clock_eco.tcl). The cap is the stage's own arrival
+# at SS, which sign-off's 5% OCV and extraction put about 7% later, so
+# 312 ps here stands for about 334 ps against the 350 ps limit.
+FLOW_ECO_top += ECO_CLOCK_TCL=$(FLOW_DIR)/top/clock_eco.tcl CLOCK_ECO_CAP=312 CLOCK_ECO_FLOOR=30 \
+  CLOCK_ECO_REACH=50 CLOCK_ECO_WIRE_DELAY=0.2 CLOCK_ECO_DIVIDER_BUFFER=BUFx4f_ASAP7_75t_SL
+FLOW_ECO_FILES_top := $(FLOW_DIR)/top/clock_eco.tcl
+
 # Clock tree, routing, repair, fill and GDS, the same at both levels.
 # $(1) level, $(2) the database that the final stage reads: eco, or route to
 # leave the repair out
@@ -168,7 +176,7 @@ $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.stamp
 # Repair after routing, with extracted parasitics, on a copy of the routed
 # database. It writes 5_route.odb and 5_route.sdc again for the final stage.
 $(FLOW_BUILD)/$(1)/eco.stamp: $(FLOW_BUILD)/$(1)/route.odb flow-stamps-always
-	$$(call flow_stamp,$(1),route,--own,$$< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/flow.mk)
+	$$(call flow_stamp,$(1),route,--own,$$< $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/flow.mk $(FLOW_ECO_FILES_$(1)))
 
 $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.stamp
 	$$(call flow_orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \

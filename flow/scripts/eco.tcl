@@ -198,7 +198,7 @@ if {$step eq "extract"} {
 
 # Repair and placement
 if {$step eq "repair"} {
-  lassign $arguments input spef placed repairs
+  lassign $arguments input spef placed repairs clock
   read_design $input
   if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
     source $::env(FASTROUTE_TCL)
@@ -208,6 +208,12 @@ if {$step eq "repair"} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   }
   set block [ord::get_db_block]
+
+  # Every net gets a placement estimate ahead of the extracted parasitics,
+  # which replace it wherever there are wires. With ECO_ROUTE = whole the
+  # nets that an earlier round changed have none yet, and without it they
+  # would be timed with no wire at all.
+  estimate_parasitics -placement
   read_timing $spef
   report_figures "Before repair"
   set extracted_slew [slew_violator_nets]
@@ -233,6 +239,10 @@ if {$step eq "repair"} {
   est::set_parasitics_src placement
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
+  }
+  if {$clock eq "clock"} {
+    source $::env(ECO_CLOCK_TCL)
+    report_figures "After clock changes"
   }
   if {"design" in $repairs} {
     repair_design_helper
@@ -828,14 +838,18 @@ if {[env_var_exists_and_non_empty ECO_ROUNDS]} {
 # round before, and every signal net is routed again once, after the last
 # round. The top's incremental route stopped on DRT-1231 in every try.
 set whole [expr {[env_var_exists_and_non_empty ECO_ROUTE] && $::env(ECO_ROUTE) eq "whole"}]
+# ECO_CLOCK_TCL changes the clock tree in the first round, so that every
+# repair sees the new tree.
 set database $input
 set number 0
+set clock [expr {[env_var_exists_and_non_empty ECO_CLOCK_TCL] ? "clock" : ""}]
 foreach round $rounds {
   lassign $round ::session_corners repairs
   set name [expr {[llength $rounds] > 1 ? "5_eco_[incr number]" : "5_eco"}]
   set spef $objects/${name}_before.spef
   session extract $database $spef
-  session repair $database $spef $objects/${name}_placed.odb $repairs
+  session repair $database $spef $objects/${name}_placed.odb $repairs $clock
+  set clock ""
   if {$whole} {
     set database $objects/${name}_placed.odb
     continue
