@@ -286,8 +286,28 @@ foreach move $moves {
   puts [format "Clock ECO: %s from %s to %s, its latest register at %.1f ps, %.1f ps expected" \
     $name $from [$net getName] [expr {$node_high * 1e12}] [expr {$shift * 1e12}]]
 }
+
+# Buffers that drove only the moved loads now drive nothing, and the router
+# stops on a driver without guides (DRT-0222), so they go, up the tree
+set idle 0
+set searching 1
+while {$searching} {
+  set searching 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} continue
+    lappend changed_clock_nets [[[$inst findITerm A] getNet] getName]
+    puts "Clock ECO: [$inst getName] drives nothing now and is taken out"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr idle
+    set searching 1
+  }
+}
 estimate_clock_nets
-report_registers "[llength $moves] leaves and gates moved"
+report_registers "[llength $moves] leaves and gates moved, $idle buffers without loads taken out"
 
 # The resizer will not start while edits made outside it wait for their
 # estimates (EST-0104). A full estimate clears them, the extracted
