@@ -320,3 +320,25 @@ run is the ``.rst`` file of its name.
      - 65,715 cells without buffers and ties
      - SIGNOFF OPEN, 27 checks pass; open: size, clock slew 83.7 ps at
        the divider's register
+   * - ``layout-12``
+     - top: clock tree changed on the routed database, repair rounds,
+       every net routed again, threshold swap, final stage
+     - -21.0 (flow, after the whole route); +5.1 (flow, after the swap)
+     - 0
+     - -9.3 (FF, flow)
+     - 0
+     - 0 (router)
+     - 10,798 um2 of cells at the top, 502.4 mm, 810,334 vias
+     - top registers 39 ps earlier and the divider's edge fixed; the
+       port's net routed again put the partitions 17 ps later; 3 hold
+       misses at FF
+   * - ``signoff-9``
+     - ``signoff run`` on the top of ``layout-12``
+     - +5.1 (SS, func)
+     - 0
+     - -9.3 (FF)
+     -
+     - pass
+     - 65,715 cells without buffers and ties
+     - SIGNOFF OPEN, 26 checks pass; open: size, slack (hold at FF),
+       clocks (slew 62.2 ps at TT)

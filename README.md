@@ -12,7 +12,7 @@ with its ten SRAM macros, hardened once and placed twice, and `etdfe_top`.
 
 ![etdfe_top after routing](doc/images/etdfe_top_final.png)
 
-*The die after routing (run `layout-11`), 338.04 x 169.02 um, cells only:
+*The die after routing (run `layout-12`), 338.04 x 169.02 um, cells only:
 `u_chain0` north and `u_chain1` south (mirrored), each with its SRAM row
 along the spine and its I/Q delay memory in the west third, the engine in
 the spine and the register file and clock root in the east column. Made by
@@ -23,13 +23,12 @@ both levels.*
 338.04 x 169.02 um (57,134 um2, derived in `doc/specification.rst`). The
 partition `etdfe_chain` is signed off: its build by `make` in run
 `layout-8` gave SIGNOFF PASS in one whole sign-off run (`signoff-7`, 27
-checks). The top, built on that partition in `layout-11`, gave SIGNOFF
-OPEN in its first whole sign-off run (`signoff-8`): 27 checks pass, setup
-and hold included, and two stay open. It is three times its planned size,
-and the clock pin of the AXI clock divider's register sees an 83.7 ps edge
-at TT against 60. The project's flat insertion check also fails on 212
-engine registers. Every miss stands in `signoff/pending` with its figure
-and cause.
+checks). The top, built on that partition in `layout-12`, gave SIGNOFF
+OPEN (`signoff-9`): 26 checks pass and three stay open. It is three times
+its planned size, three engine registers miss hold at FF by up to 9.3 ps,
+and seven clock pins see up to 62.2 ps at TT against 60. The project's
+flat insertion check also fails (369.2 ps against 350). Every miss stands
+in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -42,25 +41,25 @@ and cause.
 | refit after both captures | 256 + 2048 / LANES cycles | 2284 against 2304 (LANES = 1) | `verify-1`, bench `test=refit` |
 | RTL coverage, lines and branches | at least 90% | top 100% and 99.9%, partition 100% and 100% | `verify-1` |
 | partition cells at synthesis | plan 21,000, limit 63,000 | 45,685 | `layout-6`, `layout-8` |
-| top cells | plan 8,000, limit 24,000 | **71,426 at synthesis, 65,715 in the final netlist without buffers and ties (over)** | `signoff-8` |
+| top cells | plan 8,000, limit 24,000 | **71,426 at synthesis, 65,715 in the final netlist without buffers and ties (over)** | `signoff-9` |
 | die outline | about 2:1 at 53% | 338.04 x 169.02 um, 53.05% | `layout-1` |
 | partition setup at SS, func | met | +0.3 ps, at the output `out_q[1]` | `signoff-7` |
 | partition hold at FF | met | +12.5 ps | `signoff-7` |
 | partition slew, capacitance | within Liberty's limits | pass, 0 pins over; clock slew 56.1 ps at TT against 60 | `signoff-7` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff-7` |
-| top clock slew at TT | at most 60 ps | **83.7 ps at the AXI divider's register, 6 pins over** | `signoff-8` |
-| port-register skew, top | 50 ps (core_clk), 100 ps (axi_clk) | 38.0 ps and 67.7 ps at SS | `signoff-8` |
-| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN, 27 checks pass; open: size, clocks** | `signoff-8` |
-| top setup at SS, func | met | +5.0 ps (flat across both levels: +5.0 ps) | `signoff-8`, `make flat-timing` |
-| top hold, func and shift | met | func +32.4 ps at SS and +7.4 ps at FF; shift +32.4 ps at SS and +7.4 ps at FF (flat: +31.1 and +7.4 ps in shift) | `signoff-8`, `make flat-timing` |
-| clock insertion delay | 350 ps, 420 ps through the divider | **core_clk up to 399.6 ps at SS, 212 engine register pins over 350 ps**; partition registers up to 333.8 ps; axi_clk up to 373.0 ps and `s_axi_aclk` at 355.9 ps | `signoff-8`, `make clock-insertion` |
+| top clock slew at TT | at most 60 ps | **62.2 ps at `u_regs/events_clear[1]`, 7 pins over** (83.7 ps at the divider's register in `signoff-8`) | `signoff-9` |
+| port-register skew, top | 50 ps (core_clk), 100 ps (axi_clk) | pass; 67.8 ps at the AXI group | `signoff-9` |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN, 26 checks pass; open: size, slack, clocks** | `signoff-9` |
+| top setup at SS, func | met | +5.1 ps | `signoff-9` |
+| top hold, func and shift | met | **-9.3 ps at FF, 3 endpoints in `u_engine/u_control` (flat: the same)**; +28.2 ps at SS | `signoff-9`, `make flat-timing` |
+| clock insertion delay | 350 ps, 420 ps through the divider | **core_clk up to 369.2 ps at SS, 1,548 pins over 350 ps** (partition registers up to 369.2 ps, top registers up to 360.7 ps); axi_clk up to 386.0 ps and `s_axi_aclk` at 368.6 ps | `signoff-9`, `make clock-insertion` |
 | port-register skew, partition | at most 50 ps | 26.8 ps | `signoff-7` |
-| SLVT share of cells | at most 32% | partition 0.78%, top 2.74%, die 1.62% | `layout-11`, `make utilization` |
+| SLVT share of cells | at most 32% | partition 0.78%, top 2.50%, die 1.52% | `layout-12`, `make utilization` |
 | static IR drop, partition | 0.5% (of the 3%) | 0.466% | `signoff-7` |
-| static IR drop, top | 2.5% | VDD 1.26%, VSS 1.29% | `signoff-8` |
+| static IR drop, top | 2.5% | 1.29% | `signoff-9` |
 | DRC, LVS, antennas, partition | clean | pass (LVS by trace; the kit has no antenna rules) | `signoff-7` |
-| DRC, LVS, top | clean | pass (LVS by trace) | `signoff-8` |
-| power, sustained workload | | 135.8 mW | `signoff-8` |
+| DRC, LVS, top | clean | pass (LVS by trace) | `signoff-9` |
+| power, sustained workload | | 135.7 mW | `signoff-9` |
 | scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658 (`layout-8`); top 15 x 653 or 654 and 1 x 425 (`layout-3`); all 32 chains at the top's ports shift in the final netlists (`layout-11`) | `layout-8`, `layout-3`, `layout-11` |
 
 ## Repository
@@ -118,10 +117,13 @@ again only when the content of its inputs changes: `chain-synth`,
 `chain-eco` (the repair after routing), `chain-final`, `chain-views`, and
 the same for `top` without views. The top's repair runs in two rounds of
 one corner each (slow, then fast), because its generated AXI clocks are
-timed wrongly with both corners loaded. It places both rounds' repairs
-first and then routes every net of the top once from its guides, since
-its incremental route stops on DRT-1231, and ends with a threshold swap
-that changes no wire.
+timed wrongly with both corners loaded. Its first round changes the top's
+clock tree on the routed database (`flow/top/clock_eco.tcl`): the AXI
+divider's register gets a buffer of its own, and the tree builder's late
+delay buffers, leaves and clock gates are taken out or moved to earlier
+branches. It places both rounds' repairs first and then routes every net
+of the top once from its guides, since its incremental route stops on
+DRT-1231, and ends with a threshold swap that changes no wire.
 `make handoff` writes the top's hand-off views into `build/handoff/`, and
 `make top-power-sources` the bump feed points for the top's drop analysis.
 `make cases` regenerates the test cases.
@@ -138,15 +140,14 @@ review or a failing test. The die outline is fixed with it at
   netlist against 24,000; plan 8,000). The engine's float solver, point
   pass and sums take about 65,000 cells. Cutting it is an architecture
   change of the engine and goes through the design review first.
-- The AXI clock divider's register takes `core_clk` straight from the
-  port's net, about 100 um from the port, and its clock pin sees 83.7 ps
-  at TT against 60 (five leaf pins at 60.4 to 61.1 ps). A buffer beside the
-  port, tried after routing, stopped the top's incremental route on
-  DRT-1231 even with two changed nets (`layout-11`), so the fix belongs in
-  the top's clock scripts at the tree stage.
-- Flat insertion delay at SS reaches 399.6 ps at 212 engine registers
-  behind the top's clock gates, against 350 ps. Every partition register
-  and macro is within 334 ps. The gated engine branches need a shorter tree.
+- The top's clock tree is changed on its routed database in the repair
+  stage (`layout-12`). The top's latest register went from 399.6 to
+  360.7 ps and the divider's slow edge is gone, but the port's net, routed
+  again, put the partitions' registers 17 ps later (369.2 ps against 350),
+  three engine control registers miss hold at FF by up to 9.3 ps, and two
+  wide leaves give seven clock pins up to 62.2 ps at TT. The next run of
+  the stage needs a root buffer at the port, the two leaves split and a
+  hold margin for the moved branches.
 - The top's incremental detailed route after a repair stops on DRT-1231
   (a pin without access point) on pins that the repair did not touch, in
   `layout-7`, `layout-9`, `layout-10` and `layout-11`. The repair stage
