@@ -145,8 +145,16 @@ FLOW_ECO_top := ECO_ROUTE=whole ECO_SWAP_MODE=func ECO_SWAP_METHOD=repair ECO_SW
 # at SS, which sign-off's 5% OCV and extraction put about 7% later, so
 # 312 ps here stands for about 334 ps against the 350 ps limit.
 FLOW_ECO_top += ECO_CLOCK_TCL=$(FLOW_DIR)/top/clock_eco.tcl CLOCK_ECO_CAP=312 CLOCK_ECO_FLOOR=30 \
-  CLOCK_ECO_REACH=50 CLOCK_ECO_WIRE_DELAY=0.2 CLOCK_ECO_DIVIDER_BUFFER=BUFx4f_ASAP7_75t_SL
+  CLOCK_ECO_REACH=50 CLOCK_ECO_WIRE_DELAY=0.2 ECO_CLOCK_WIRE_LAYER=M5
 FLOW_ECO_FILES_top := $(FLOW_DIR)/top/clock_eco.tcl
+
+# The nets that the clock changes touch keep placement estimates until the
+# route after the last round, so the fast round sees their clocks only
+# roughly. In layout-12 three paths behind moved branches came out 19 ps
+# short of what that round expected, and the margin there grows from 10 to
+# 15 ps. The clock nets are now estimated on M5 (ECO_CLOCK_WIRE_LAYER), which
+# should leave a smaller error.
+FLOW_ECO_top += HOLD_SLACK_MARGIN=15
 
 # Clock tree, routing, repair, fill and GDS, the same at both levels.
 # $(1) level, $(2) the database that the final stage reads: eco, or route to

@@ -26,6 +26,12 @@ proc read_design {database} {
   } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
   }
+  # Clock nets that a round changes are timed with estimates until they are
+  # routed again. At the platform's 51 ohm/um these came out well after
+  # their extraction, so they take the layer that the tree stage assumed.
+  if {[env_var_exists_and_non_empty ECO_CLOCK_WIRE_LAYER]} {
+    set_wire_rc -clock -layer $::env(ECO_CLOCK_WIRE_LAYER)
+  }
 }
 
 proc read_parasitics {spef} {

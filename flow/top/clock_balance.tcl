@@ -35,7 +35,11 @@ set pin [lindex [[get_pins u_chain0/core_clk] vertices] 0]
 set pin_arrival [dict get [::clock_arrival::at_vertex $pin rise] core_clk slow]
 set target [expr {$pin_arrival + $partition_latency}]
 
-set port_net [[$block findBTerm core_clk] getNet]
+# The root buffer at the port (clock_trunk.tcl) drives the tree and the trunk
+set port_net [$block findNet clock_root_net]
+if {$port_net eq "NULL"} {
+  error "clock_balance: no clock_root_net from the trunk"
+}
 lassign [[$block findBTerm core_clk] getFirstPinLocation] found x y
 set master [$db findMaster $::env(BALANCE_BUFFER)]
 set added 0
@@ -47,7 +51,7 @@ while {$mean < $target - 5e-12 && $added < $::env(BALANCE_BUFFER_LIMIT)} {
   set net [odb::dbNet_create $block clock_delay_net_$added]
   $net setSigType CLOCK
   foreach iterm [$port_net getITerms] {
-    if {[[$iterm getInst] getName] eq "clock_trunk_1"} continue
+    if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clock_trunk_1"} continue
     $iterm disconnect
     $iterm connect $net
   }
@@ -135,11 +139,24 @@ set tree_start $port_net
 if {$added > 0} {
   set tree_start [$block findNet clock_delay_net_$added]
 }
+
+# The divider's register sat on that net 100 um from its driver, where the
+# edge reached 84 ps at TT against the 60 ps limit (signoff-8). A small
+# buffer beside it takes the slow edge and gives the register a sharp one.
 set clock_pin [[lindex $divider 0] findITerm CLK]
+set divider_master [$db findMaster $::env(DIVIDER_CLOCK_BUFFER)]
+set divider_buffer [odb::dbInst_create $block $divider_master divider_clock_buffer]
+set divider_net [odb::dbNet_create $block divider_clock]
+$divider_net setSigType CLOCK
 $clock_pin disconnect
-$clock_pin connect $tree_start
+$clock_pin connect $divider_net
+[$divider_buffer findITerm A] connect $tree_start
+[$divider_buffer findITerm Y] connect $divider_net
+lassign [[lindex $divider 0] getLocation] divider_x divider_y
+$divider_buffer setLocation [expr {$divider_x - [$divider_master getWidth]}] $divider_y
+$divider_buffer setPlacementStatus PLACED
 estimate_parasitics -placement
-puts "Clock balance: [[lindex $divider 0] getName] clocked from [$tree_start getName]"
+puts "Clock balance: [[lindex $divider 0] getName] clocked from [$tree_start getName] through its own buffer"
 
 # Registers on axi_clk clocked together with the top's registers on core_clk
 # The divider, the clock mux and the AXI tree together are shallower than the

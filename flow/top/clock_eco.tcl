@@ -2,9 +2,7 @@
 
 # The repair stage sources this in its first round, with the extracted
 # parasitics of the routed database loaded at SS. Nets changed here get
-# placement estimates until the stage routes them again, except the port's
-# net, whose estimate came 23 ps later at the partitions' pins than its
-# extraction.
+# placement estimates until the stage routes them again.
 if {[info commands ::clock_arrival::latencies] eq ""} {
   error "clock_eco: the constraints did not load the clock arrival procedures"
 }
@@ -17,7 +15,7 @@ set estimated_clock_nets {}
 proc estimate_clock_nets {} {
   foreach name [lsort -unique $::changed_clock_nets] {
     set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || $net eq $::port_net} continue
+    if {$net eq "NULL"} continue
     est::estimate_parasitic_net [get_nets [$net getName]]
   }
   lappend ::estimated_clock_nets {*}$::changed_clock_nets
@@ -82,34 +80,6 @@ proc report_registers {label} {
 # the routed database of layout-11). CLOCK_ECO_CAP is the session's figure.
 set clock_cap [expr {$::env(CLOCK_ECO_CAP) * 1e-12}]
 report_registers "before"
-
-# Divider's own buffer
-# The divider's register sat on the port's net, 100 um from the port, where
-# the edge reached 84 ps at TT against the 60 ps limit (signoff-8). A small
-# buffer beside it takes the slow edge and gives the register a sharp one.
-set divider {}
-foreach inst [$block getInsts] {
-  if {[string match $::env(DIVIDER_FLOP) [$inst getName]]} {
-    lappend divider $inst
-  }
-}
-if {[llength $divider] != 1} {
-  error "clock_eco: [llength $divider] instances match $::env(DIVIDER_FLOP)"
-}
-set clock_pin [[lindex $divider 0] findITerm CLK]
-set master [$db findMaster $::env(CLOCK_ECO_DIVIDER_BUFFER)]
-set buffer [odb::dbInst_create $block $master divider_clock_buffer]
-set net [odb::dbNet_create $block divider_clock]
-$net setSigType CLOCK
-[$buffer findITerm A] connect [$clock_pin getNet]
-lappend changed_clock_nets [[$clock_pin getNet] getName]
-move_load $clock_pin $net
-[$buffer findITerm Y] connect $net
-lassign [[lindex $divider 0] getLocation] x y
-$buffer setLocation [expr {$x - [$master getWidth]}] $y
-$buffer setPlacementStatus PLACED
-estimate_clock_nets
-report_registers "divider buffer"
 
 # Tree below the port: each buffer and clock gate with its input net, the
 # registers below it, and whether a clock gate lies between it and the port
@@ -222,7 +192,7 @@ set taps {}
 dict for {name node} $::tree_nodes {
   lassign $node input below gated
   set inst [$block findInst $name]
-  if {$gated || ![string match BUF* [[$inst getMaster] getName]]} continue
+  if {$gated || ![string match BUF* [[$inst getMaster] getName]] || $name eq "clock_root"} continue
   set output [[clock_output $inst] getNet]
   set loads [expr {[llength [$output getITerms]] - 1}]
   if {$loads > $::env(CLOCK_BRANCH_FANOUT)} continue
@@ -286,6 +256,96 @@ foreach move $moves {
   puts [format "Clock ECO: %s from %s to %s, its latest register at %.1f ps, %.1f ps expected" \
     $name $from [$net getName] [expr {$node_high * 1e12}] [expr {$shift * 1e12}]]
 }
+
+# Wide leaves split
+# Two leaves gave register clock pins up to 62.2 ps at TT against 60
+# (signoff-9): the register file's events_clear leaf on axi_clk, 16
+# registers over 48 um, and a 40-register leaf in the engine. Slew at SS
+# runs about 3% above TT on these wire-bound leaves, so a leaf whose worst
+# register clock pin is over 52 ps here is split at its median along its
+# longer side. The second half goes to a twin of its buffer fed from the
+# same net, and each buffer stands at the centre of its half.
+set slew_limit 52.0
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![[$inst getMaster] isSequential] ||
+        [string match ICG* [[$inst getMaster] getName]]} {
+      return -1
+    }
+    set pin [get_pins [sta_name [$inst getName]]/CLK]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+set wide {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 5} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set slew [leaf_slew $net]
+  if {$slew > $slew_limit} {
+    lappend wide [list $net $driver $slew]
+  }
+}
+
+foreach entry $wide {
+  lassign $entry net driver slew
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set cut [expr {[llength $sorted] / 2}]
+  set halves [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+
+  set master [$driver getMaster]
+  set suffix slew
+  set count 1
+  while {[$block findInst "[$driver getName]_$suffix"] ne "NULL" || [$block findNet "[$net getName]_$suffix"] ne "NULL"} {
+    incr count
+    set suffix slew$count
+  }
+  set twin [odb::dbInst_create $block $master "[$driver getName]_$suffix"]
+  set twin_net [odb::dbNet_create $block "[$net getName]_$suffix"]
+  $twin_net setSigType CLOCK
+  set input [[$driver findITerm A] getNet]
+  [$twin findITerm A] connect $input
+  [$twin findITerm Y] connect $twin_net
+  lappend changed_clock_nets [$input getName]
+  foreach load [lindex $halves 1] {
+    move_load [lindex $load 0] $twin_net
+  }
+  foreach inst [list $driver $twin] half $halves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $half {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set x [expr {int($sum_x / [llength $half] - [$master getWidth] / 2)}]
+    set y [expr {int($sum_y / [llength $half] - [$master getHeight] / 2)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "Clock ECO: %s split, its worst register clock slew %.1f ps, %d and %d loads" \
+    [$net getName] $slew [llength [lindex $halves 0]] [llength [lindex $halves 1]]]
+}
+estimate_clock_nets
+report_registers "[llength $wide] wide leaves split"
 
 # Buffers that drove only the moved loads now drive nothing, and the router
 # stops on a driver without guides (DRT-0222), so they go, up the tree

@@ -123,6 +123,7 @@ export PARTITION_LIBERTY = $(CHAIN_VIEWS)/etdfe_chain_slow.lib
 export BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export BALANCE_BUFFER_LIMIT = 24
 export DIVIDER_FLOP = u_divider/divided*
+export DIVIDER_CLOCK_BUFFER = BUFx4f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 

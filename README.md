@@ -118,10 +118,9 @@ again only when the content of its inputs changes: `chain-synth`,
 the same for `top` without views. The top's repair runs in two rounds of
 one corner each (slow, then fast), because its generated AXI clocks are
 timed wrongly with both corners loaded. Its first round changes the top's
-clock tree on the routed database (`flow/top/clock_eco.tcl`): the AXI
-divider's register gets a buffer of its own, and the tree builder's late
-delay buffers, leaves and clock gates are taken out or moved to earlier
-branches. It places both rounds' repairs first and then routes every net
+clock tree on the routed database (`flow/top/clock_eco.tcl`): the tree
+builder's late delay buffers, leaves and clock gates are taken out or moved
+to earlier branches. It places both rounds' repairs first and then routes every net
 of the top once from its guides, since its incremental route stops on
 DRT-1231, and ends with a threshold swap that changes no wire.
 `make handoff` writes the top's hand-off views into `build/handoff/`, and
