@@ -342,3 +342,27 @@ run is the ``.rst`` file of its name.
      - 65,715 cells without buffers and ties
      - SIGNOFF OPEN, 26 checks pass; open: size, slack (hold at FF),
        clocks (slew 62.2 ps at TT)
+   * - ``layout-13``
+     - both levels rebuilt from an empty build folder by ``make``; the
+       partition to its views, the top through global route with a root
+       buffer at its clock port
+     - partition +2.6 (flow, after the swap); top +0.004 (flow, global
+       route)
+     - 0
+     - partition +11.9 (FF, flow); top +10.0 (flow, global route)
+     - 0
+     - 0 (router, partition)
+     - partition 251.8 mm, 448,991 vias; top 71,428 cells at synthesis,
+       635.6 mm global route
+     - the partition repeats ``layout-8`` figure for figure; the root
+       buffer takes 35 ps off the long clock net's edge at the tree stage;
+       the top's detailed route was still running
+   * - ``signoff-10``
+     - ``signoff run`` on the partition of ``layout-13``
+     - +0.3 (SS, func)
+     - 0
+     - +12.5 (FF)
+     -
+     - pass
+     - 45,675 cells without buffers and ties
+     - SIGNOFF PASS, 27 checks; every figure as in ``signoff-7``

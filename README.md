@@ -23,7 +23,8 @@ both levels.*
 338.04 x 169.02 um (57,134 um2, derived in `doc/specification.rst`). The
 partition `etdfe_chain` is signed off: its build by `make` in run
 `layout-8` gave SIGNOFF PASS in one whole sign-off run (`signoff-7`, 27
-checks). The top, built on that partition in `layout-12`, gave SIGNOFF
+checks), and its rebuild from an empty build folder on another machine
+(`layout-13`) gave the same figures and SIGNOFF PASS again (`signoff-10`). The top, built on that partition in `layout-12`, gave SIGNOFF
 OPEN (`signoff-9`): 26 checks pass and three stay open. It is three times
 its planned size, three engine registers miss hold at FF by up to 9.3 ps,
 and seven clock pins see up to 62.2 ps at TT against 60. The project's
@@ -43,19 +44,19 @@ in `signoff/pending` with its figure and cause.
 | partition cells at synthesis | plan 21,000, limit 63,000 | 45,685 | `layout-6`, `layout-8` |
 | top cells | plan 8,000, limit 24,000 | **71,426 at synthesis, 65,715 in the final netlist without buffers and ties (over)** | `signoff-9` |
 | die outline | about 2:1 at 53% | 338.04 x 169.02 um, 53.05% | `layout-1` |
-| partition setup at SS, func | met | +0.3 ps, at the output `out_q[1]` | `signoff-7` |
-| partition hold at FF | met | +12.5 ps | `signoff-7` |
-| partition slew, capacitance | within Liberty's limits | pass, 0 pins over; clock slew 56.1 ps at TT against 60 | `signoff-7` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff-7` |
+| partition setup at SS, func | met | +0.3 ps, at the output `out_q[1]` | `signoff-7`, `signoff-10` |
+| partition hold at FF | met | +12.5 ps | `signoff-7`, `signoff-10` |
+| partition slew, capacitance | within Liberty's limits | pass, 0 pins over; clock slew 56.1 ps at TT against 60 | `signoff-7`, `signoff-10` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff-7`, `signoff-10` |
 | top clock slew at TT | at most 60 ps | **62.2 ps at `u_regs/events_clear[1]`, 7 pins over** (83.7 ps at the divider's register in `signoff-8`) | `signoff-9` |
 | port-register skew, top | 50 ps (core_clk), 100 ps (axi_clk) | pass; 67.8 ps at the AXI group | `signoff-9` |
 | top sign-off | SIGNOFF PASS | **SIGNOFF OPEN, 26 checks pass; open: size, slack, clocks** | `signoff-9` |
 | top setup at SS, func | met | +5.1 ps | `signoff-9` |
 | top hold, func and shift | met | **-9.3 ps at FF, 3 endpoints in `u_engine/u_control` (flat: the same)**; +28.2 ps at SS | `signoff-9`, `make flat-timing` |
 | clock insertion delay | 350 ps, 420 ps through the divider | **core_clk up to 369.2 ps at SS, 1,548 pins over 350 ps** (partition registers up to 369.2 ps, top registers up to 360.7 ps); axi_clk up to 386.0 ps and `s_axi_aclk` at 368.6 ps | `signoff-9`, `make clock-insertion` |
-| port-register skew, partition | at most 50 ps | 26.8 ps | `signoff-7` |
+| port-register skew, partition | at most 50 ps | 26.8 ps | `signoff-7`, `signoff-10` |
 | SLVT share of cells | at most 32% | partition 0.78%, top 2.50%, die 1.52% | `layout-12`, `make utilization` |
-| static IR drop, partition | 0.5% (of the 3%) | 0.466% | `signoff-7` |
+| static IR drop, partition | 0.5% (of the 3%) | 0.466% | `signoff-7`, `signoff-10` |
 | static IR drop, top | 2.5% | 1.29% | `signoff-9` |
 | DRC, LVS, antennas, partition | clean | pass (LVS by trace; the kit has no antenna rules) | `signoff-7` |
 | DRC, LVS, top | clean | pass (LVS by trace) | `signoff-9` |
@@ -144,9 +145,13 @@ review or a failing test. The die outline is fixed with it at
   360.7 ps and the divider's slow edge is gone, but the port's net, routed
   again, put the partitions' registers 17 ps later (369.2 ps against 350),
   three engine control registers miss hold at FF by up to 9.3 ps, and two
-  wide leaves give seven clock pins up to 62.2 ps at TT. The next run of
-  the stage needs a root buffer at the port, the two leaves split and a
-  hold margin for the moved branches.
+  wide leaves give seven clock pins up to 62.2 ps at TT. The scripts now
+  put a root buffer at the port and the divider's buffer in at the tree
+  stage, split leaves over 52 ps at SS in the repair stage, estimate the
+  changed clock nets on M5 and hold the fast round to a 15 ps margin
+  (`layout-13`). The top's build with these changes had reached detailed
+  routing when this was written, and none of them has been through its
+  repair stage or sign-off yet.
 - The top's incremental detailed route after a repair stops on DRT-1231
   (a pin without access point) on pins that the repair did not touch, in
   `layout-7`, `layout-9`, `layout-10` and `layout-11`. The repair stage
