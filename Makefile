@@ -28,6 +28,7 @@ four-state:
 	bash scripts/four_state_reset.sh
 
 -include flow/flow.mk
+-include flow/handoff.mk
 -include scripts/measure.mk
 -include scripts/scan_shift.mk
 -include scripts/bus_plan.mk
