@@ -299,6 +299,7 @@ Register map
 
 Addresses are byte addresses. Bits 1:0 of an address are ignored. Chain c's
 registers are at 0x0100 + 0x40 c. Every setting resets with the core domain.
+Bits outside the listed fields read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +330,8 @@ registers are at 0x0100 + 0x40 c. Every setting resets with the core domain.
      - EVENTS
      - RW1C
      - 0
-     - chain 0 in 4:0 and chain 1 in 12:8: low pivot, swap cancelled, cancel
-       too late, command refused, fit done
+     - chain 0: 0 low pivot, 1 swap cancelled, 2 cancel too late, 3 command
+       refused, 4 fit done; chain 1 in bits 8 to 12 in the same order
    * - 0x0100
      - ENABLE
      - RW
@@ -408,7 +409,8 @@ registers are at 0x0100 + 0x40 c. Every setting resets with the core domain.
      - POINT_CYCLES
      - RO
      - 0
-     - 15:0 last point pass
+     - 15:0 last point pass; this and REFIT_CYCLES are updated when a point
+       pass ends, and a capture that ends without one leaves both unchanged
    * - 0x013C
      - FIT_COUNT
      - RO
@@ -416,7 +418,8 @@ registers are at 0x0100 + 0x40 c. Every setting resets with the core domain.
      - 15:0 swaps done, 31:16 point passes done
 
 The state field reads 0 IDLE, 1 ARMED, 2 CAPTURE, 3 QUEUED, 4 SOLVE,
-5 POINTS, 6 SWAP_PENDING, 7 SWAP_COMMITTED.
+5 POINTS, 6 SWAP_PENDING, 7 SWAP_COMMITTED. A capture reads ARMED until its
+first pair is recorded, and CAPTURE from then on.
 
 Chain c's memories lie at 0x4000 + 0x8000 c (table, 1024 points of 8 bytes)
 and 0x6000 + 0x8000 c (capture buffer, 256 pairs of 8 bytes).
@@ -440,7 +443,8 @@ and 0x6000 + 0x8000 c (capture buffer, 256 pairs of 8 bytes).
      - pair k, bits 31:0
      - SLVERR
 
-The staging register is shared by both chains and cleared by the core reset.
+The staging register is shared by both chains and cleared by the core reset
+only.
 Every other address answers DECERR.
 
 AXI transfers
@@ -487,6 +491,10 @@ Where requests meet
      - chain 0 is solved first
    * - capture command and swap command for one chain in one write
      - capture is taken, swap refused
+   * - swap command and cancel for one chain in one write
+     - swap is taken, cancel ignored
+   * - EVENTS clear of an event in the cycle in which the engine sets it
+     - the event stays set
    * - AXI transfer other than ID or STATUS while the core domain is in reset
      - held off (no ready) until the reset ends
    * - core reset during an accepted memory access
@@ -495,6 +503,11 @@ Where requests meet
    * - AXI reset during a memory access
      - no response; the engine's reply is discarded before the next memory
        access starts
+   * - write of chain c's LOOP_DELAY, DECIMATION, GAIN_INV, RIDGE or
+       PIVOT_MIN while chain c is busy
+     - taken, and the capture or fit under way is undefined, because the
+       first three are read while a capture runs and the last two while a
+       solve runs
    * - point-pass write and datapath read in one cycle
      - no conflict, they use different sets
    * - swap committed while AXI or the engine would write the old set

@@ -254,7 +254,11 @@ hardware reaches once it has run for 64 cycles after a core reset or after the
 last change of a setting. Samples that enter within that window are passed
 with their valid flags and alignment intact, but their values may differ from
 the model, and in a four-state simulation ``env_supply`` may be unknown there.
-The bench compares values only outside that window.
+The bench compares values only outside that window. A changed setting also
+reaches the samples already in the pipeline, at the stage that uses it, so
+samples that entered up to 48 cycles before the change may differ from the
+model too. The reference model applies each sample's own settings, so it is
+exact only outside both windows.
 
 Table swap
 ~~~~~~~~~~
@@ -420,7 +424,8 @@ not depend on the swap enable, which gates only the swap after a fit.
 When both captures complete together, the refit takes one solve plus both
 point passes: at most 256 + 2048 / LANES cycles. Each chain's REFIT_CYCLES
 register counts from its capture's last pair to its last point write, and
-POINT_CYCLES counts its point pass.
+POINT_CYCLES counts its point pass. The fit-done event is set when the point
+pass ends, before any swap that follows.
 
 A cancel of a pending swap takes effect unless the chain has already
 committed. The commit travels back to the engine in a fixed number of cycles,
@@ -485,7 +490,8 @@ while ``s_axi_aresetn`` is low, which must last at least 8 core cycles.
      - clears
      - leaves running
    * - core alone
-     - chains, engine, sums, tables' valid state, settings in ``axi_regs``
+     - chains, engine, sums, tables' valid state (the contents of the tables
+       and capture buffers are kept), settings in ``axi_regs``
      - AXI bus interface, ``axi_clk``, ``s_axi_aclk``
    * - AXI alone
      - AXI bus interface, its outstanding transfer
