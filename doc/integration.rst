@@ -10,14 +10,73 @@ Views
 -----
 
 ``make handoff`` writes the hand-off views of the routed block into
-``build/handoff/``: the GDS, the netlist, the SPEF, the LEF abstract (which
-also gives the pin order), Liberty at the slow, typical and fast corners, the
-constraints of each mode with the port budgets' reference registers
-resolved, the bus plan (``doc/bus_plan.rst``, checked against the routed
-databases by ``make bus-plan``) and this page. None of them is committed:
-each is rebuilt from the checkout. The constraints in
-``flow/constraints/etdfe_top.sdc`` are the source, with the mode chosen by
-``SIGNOFF_MODE``.
+``build/handoff/`` and checks them. None of them is committed: each is
+rebuilt from the checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``etdfe_top.gds``
+     - layout of the whole block, with the layout of both partitions merged in
+   * - ``etdfe_top.v``
+     - netlist of the top, with kit cells and two instances of
+       ``etdfe_chain`` (``u_chain0`` and ``u_chain1``)
+   * - ``etdfe_chain.v``
+     - netlist of the partition, with kit cells and the SRAM macros
+   * - ``etdfe_top.spef``
+     - parasitics of the top's own nets, up to the partitions' pins
+   * - ``etdfe_chain.spef``
+     - parasitics of the partition's nets, for each of its two instances
+   * - ``etdfe_top.lef``
+     - abstract, which also gives the pin order
+   * - ``etdfe_top_func_slow.lib``, ``etdfe_top_func_typical.lib``,
+       ``etdfe_top_func_fast.lib``
+     - timing model in the functional mode at SS, TT and FF
+   * - ``etdfe_top_shift_slow.lib``, ``etdfe_top_shift_typical.lib``,
+       ``etdfe_top_shift_fast.lib``
+     - timing model in the shift mode at SS, TT and FF
+   * - ``etdfe_top_func.sdc``, ``etdfe_top_shift.sdc``
+     - constraints of each mode, with the port budgets' reference registers
+       resolved
+   * - ``bus_plan.rst``
+     - bus plan (``doc/bus_plan.rst``), checked against the routed databases
+       by ``make bus-plan``
+   * - ``integration.rst``
+     - this page
+
+The two netlists make one design: read both and link ``etdfe_top``. Both
+SPEF files come from the flow's extraction, at the one RC corner of the
+kit's rules. The partition's SPEF applies to both instances, each read under
+its own instance path after the top's file, as in OpenSTA:
+
+.. code-block:: tcl
+
+   read_verilog etdfe_chain.v
+   read_verilog etdfe_top.v
+   link_design etdfe_top
+   read_spef etdfe_top.spef
+   read_spef -path u_chain0 etdfe_chain.spef
+   read_spef -path u_chain1 etdfe_chain.spef
+
+Each Liberty file is written from the routed block with the sign-off
+constraints of its mode and without driving cells, so the integrator's own
+drivers add to its arcs. Note that in the functional mode the AXI registers
+run on ``axi_clk``, which the block generates from ``core_clk``. OpenSTA's
+timing-model writer relates arcs only to clocks defined on ports, so the
+functional views carry no arcs at the AXI ports, and the hand-off check
+rejects them. The shift views time the AXI ports against ``core_clk``.
+
+The constraints in ``flow/constraints/etdfe_top.sdc`` are the source, with
+the mode chosen by ``SIGNOFF_MODE``. ``scripts/check_handoff.py`` passes
+the hand-off only if every file is present and not empty, every module
+instantiated in the two netlists is defined in them or is a cell or macro
+of the kit's LEF files, and each SPEF file names its own design. Each
+Liberty file must also have setup and hold arcs at every AXI input and every
+``ch*_in_*`` and ``ch*_obs_*`` input, and the shift views at every
+``scan_in`` bit as well. Address bits 1:0 of ``s_axi_awaddr`` and
+``s_axi_araddr`` are exempt, because the register file never reads them.
 
 The SRAM power assumed for the drop analysis is the specification's: 2 mW per
 256x34 macro, 3 mW per 256x64 and 2 mW per 1R1W at full rate, 42 mW for the

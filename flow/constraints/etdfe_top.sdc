@@ -34,6 +34,10 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 set signoff [expr {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]}]
 set shift [expr {$mode eq "shift"}]
+# The flow's exceptions below would drop arcs from the block's timing views
+if {[info exists ::env(WRITING_VIEWS)] && !$signoff} {
+  error "etdfe_top views are written in a sign-off mode: set SIGNOFF_MODE to func or shift"
+}
 
 # core_clk
 set period [expr {$shift ? 10000 : 1000}]
@@ -75,9 +79,13 @@ if {$signoff} {
   set_case_analysis $shift [get_ports scan_en]
 }
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [ports_named inputs {ch* s_axi_* core_rst_n test_mode scan_*}]
+# Drivers and loads. The block's timing views are written without drivers
+# (WRITING_VIEWS), because write_timing_model would count the driving cell
+# into every arc.
+if {![info exists ::env(WRITING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [ports_named inputs {ch* s_axi_* core_rst_n test_mode scan_*}]
+}
 set_load 5 [all_outputs]
 set_load 5 [all_inputs]
 
