@@ -4,12 +4,12 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all test ci model-test cases bench mutants four-state early floorplan-check signoff clean
+.PHONY: all test ci model-test cases bench mutants four-state power-up early floorplan-check signoff clean
 
 all: test
 
 # Tests that need only the sources
-test: model-test bench four-state
+test: model-test bench four-state power-up
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -26,6 +26,9 @@ mutants:
 
 four-state:
 	bash scripts/four_state_reset.sh
+
+power-up:
+	bash scripts/power_up.sh
 
 -include flow/flow.mk
 -include flow/handoff.mk

@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, each trying to break it with a worked case. A
 second reading of the plan and the requirements added cases S1 to S6. Every
-case below held for the plan and was fixed in the specification before the
-RTL was written. The last column names the bench run, script or check that
-covers it. Runs are named by their plusargs (``test=...``).
+case from R1 to S6 held for the plan and was fixed in the specification
+before the RTL was written. L1 and L2 were found in the frozen RTL, and each
+changed the RTL and the specification. The last column names the bench run,
+script or check that covers it. Runs are named by their plusargs (``test=...``).
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +56,8 @@ covers it. Runs are named by their plusargs (``test=...``).
      - The divider cleared by the core reset stops ``s_axi_aclk``; with no
        reset it stays unknown in a four-state simulation.
      - serious
-     - Divider cleared only while both resets are asserted.
+     - Divider held only while both resets are asserted; one cycle of clear
+       at the release makes it known.
      - ``scripts/four_state_reset.sh``; ``test=resets``
    * - R6
      - At one feed point per bump the top's drop is about 2.5%, over a 2%
@@ -133,3 +135,25 @@ covers it. Runs are named by their plusargs (``test=...``).
      - The supply index is interpolated with the same fraction at stage 32;
        the supply output is unchanged.
      - ``test=datapath`` (case ``farrow_supply``, mu = 192 across all rows)
+   * - L1
+     - A write whose handshake an AXI reset cuts off (the master drops its
+       valids under ready as the reset starts) is carried out, because the
+       reset reaches the bus interface two AXI edges after the pin. A
+       capture command cut off this way arms the chain.
+     - serious
+     - A transfer acts only at an edge where its valids and readies are
+       high; otherwise the slave returns to idle.
+     - ``test=resets`` (writes, commands, EVENTS clear, table write and read
+       cut off at two points)
+   * - L2
+     - From some power-up states the four-cycle count that held the divider
+       starts out finished, so ``s_axi_aclk`` stops before the registers on
+       ``axi_clk`` take the reset, and ``s_axi_bvalid`` can be high at the
+       first edge after the release.
+     - serious
+     - The divider is held only once the register file reports every
+       register with a reset at its reset value, decoded from the registers
+       themselves.
+     - ``scripts/power_up.sh`` (every state of 14 reset-controller and
+       divider flops, 400 random power-ups); ``test=resets`` (handshake
+       outputs during a full reset)

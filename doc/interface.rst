@@ -452,15 +452,30 @@ AXI transfers
 
 The slave handles one transfer at a time. A write is taken when
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high: ``s_axi_awready`` and
-``s_axi_wready`` rise together for one cycle, and ``s_axi_bvalid`` follows.
-A read is taken with ``s_axi_arready`` for one cycle, and ``s_axi_rvalid``
-follows. Register accesses answer in the cycle after the handshake. Memory
-accesses go through the engine and answer within 8 cycles of ``s_axi_aclk``
-after the handshake. When a write and a read wait together, the slave takes
-the kind it did not take last, and after an AXI reset the write goes first.
-Register writes honour ``s_axi_wstrb`` byte by byte. A memory write with fewer
-than four strobes answers SLVERR and changes nothing, the staging register
-included. A write to a read-only register is ignored and answers OKAY.
+``s_axi_wready`` rise together for one cycle, and ``s_axi_bvalid`` follows. A
+read is taken with ``s_axi_arready`` for one cycle, and ``s_axi_rvalid``
+follows. A transfer takes place only at an ``s_axi_aclk`` rising edge at which
+its valids and readies are all high. If the valids fall while ready is high,
+as they may when the master enters reset, the slave returns to idle and
+nothing is written, commanded or read from the engine. Register accesses
+answer in the cycle after the handshake. Memory accesses go through the engine
+and answer within 8 cycles of ``s_axi_aclk`` after the handshake. When a write
+and a read wait together, the slave takes the kind it did not take last, and
+after an AXI reset the write goes first. Register writes honour
+``s_axi_wstrb`` byte by byte. A memory write with fewer than four strobes
+answers SLVERR and changes nothing, the staging register included. A write to
+a read-only register is ignored and answers OKAY.
+
+Command timing is counted in core edges after the handshake edge H of the
+CONTROL write (the ``s_axi_aclk`` rising edge with VALID and READY high,
+which is also a core edge). A capture command first considers the output
+driven after core edge H + 21, and the capture then starts at the first valid
+slot-marked reference from there on. It is later while the chain's sums are
+busy, as they are for a short time after a core reset and while an earlier
+capture without a fit is still being accumulated, or while an AXI memory
+access to the chain is open. A swap command can be committed by the
+first valid slot-marked sample taken into stage 0 at core edge H + 4 or
+later.
 
 Where requests meet
 -------------------

@@ -470,18 +470,32 @@ taken from the last flop, so it is asserted and released on a clock edge.
 Both synchronizers run on ``core_clk``, which never stops, so the AXI reset
 reaches the bus interface even while ``axi_clk`` is held.
 
-The divider is cleared once both synchronized resets have been asserted for
-four core cycles, and only while both stay asserted, so the registers on
-``axi_clk`` take the reset before their clock stops, ``axi_clk`` and its phase
-are known after a full reset, and neither reset alone stops it.
-``s_axi_aclk`` is held low from at most six core cycles after both pins are
-low. After a synchronizer releases, each functional reset is held for at least
-four more core cycles, so the registers on ``axi_clk`` see at least two edges
-in reset even after a pin pulse shorter than a cycle.
+While both synchronized resets are asserted, the divider is cleared in every
+cycle in which ``axi_clk`` falls anyway, which keeps it running and brings its
+copy in ``reset_ctrl`` into step after power-up. It is held once ``axi_regs``
+reports every register that has a reset at its reset value. That report is
+decoded from the registers themselves, because a counter could power up
+looking finished. From any power-up state the registers on ``axi_clk``
+therefore take the reset before their clock stops, and a reset of one domain
+alone never stops it. ``s_axi_aclk`` is held low from at most six core cycles
+after both pins are low. When the first of the two synchronizers releases, the
+divider is cleared for one more cycle, so ``axi_clk`` and its phase are known
+after a full reset, also in a four-state simulation. After a synchronizer
+releases, each functional reset is held for at least four more core cycles, so
+the registers on ``axi_clk`` see at least two edges in reset even after a pin
+pulse shorter than a cycle.
 
-A pin reset reaches the logic behind it within five core cycles. A transfer
-accepted before then may still be answered, so the master ignores responses
-while ``s_axi_aresetn`` is low, which must last at least 8 core cycles.
+A pin reset reaches the logic behind it within five core cycles, and the
+registers behind it take the reset at the next edge, so the chain outputs are
+cleared from the sixth core edge with the pin low. A transfer accepted before
+then may still be answered, so the master ignores responses while
+``s_axi_aresetn`` is low, which must last at least 8 core cycles.
+
+Counted in core edges after a pin rises, the first input sample that a chain
+takes is the one at edge 8 after ``core_rst_n`` rises, and after a full reset
+whose pins rise together ``s_axi_aclk`` first rises at edge 5. Both are one
+edge later when the pin rises too close to edge 1 for the synchronizer's first
+stage to take it.
 
 .. list-table::
    :header-rows: 1
@@ -642,4 +656,10 @@ that follows it names that reason. The last changes before the freeze came
 from the first full pass to layout: the top's scan ports grew from 24 to 32
 bits, because 8 chains through the top's own 10,236 flops would have been
 over 800 flops long.
+
+Since the freeze the RTL has changed once, for two failing tests (run
+``verify-2``). ``axi_regs`` carried out a write whose handshake an AXI reset
+had cut off, and from some power-up states ``reset_ctrl`` held the divider
+before the registers on ``axi_clk`` had taken the reset. Both are cases L1
+and L2 of the design review.
 

@@ -12,6 +12,7 @@ module axi_regs #(
   input  logic        axi_reset,
   input  logic        core_in_reset,
   input  logic        scan_en,
+  output logic        regs_at_reset,
 
   // AXI4-Lite slave
   input  logic [15:0] s_axi_awaddr,
@@ -189,12 +190,21 @@ module axi_regs #(
   assign register_offset = request_address[5:2];
   assign memory_allowed = ~request_write | (request_strobe == 4'hF);
 
+  // A master drops its valids under ready only when it enters an AXI reset,
+  // which reaches this block a few cycles later. Without the handshake the
+  // transfer writes, commands and starts nothing, and the bus returns to idle.
+  logic write_handshake;
+  logic read_handshake;
+
+  assign write_handshake = bus_state[WRITE_ACCEPT] & s_axi_awvalid & s_axi_wvalid;
+  assign read_handshake = bus_state[READ_ACCEPT] & s_axi_arvalid;
+
   // Register writes happen on the handshake edge
   logic write_commit;
   logic control_write;
   logic events_write;
 
-  assign write_commit = bus_state[WRITE_ACCEPT] & ~axi_reset;
+  assign write_commit = write_handshake & ~axi_reset;
   assign control_write = write_commit & global_hit & (global_offset == 2'd2);
   assign events_write = write_commit & global_hit & (global_offset == 2'd3);
 
@@ -429,7 +439,7 @@ module axi_regs #(
   logic memory_finish;
   logic [1:0] register_response;
 
-  assign memory_start = (bus_state[WRITE_ACCEPT] | bus_state[READ_ACCEPT] | bus_state[MEMORY_WAIT])
+  assign memory_start = (write_handshake | read_handshake | bus_state[MEMORY_WAIT])
                         & memory_hit & memory_allowed & ~memory_owned
                         & ~memory_request & ~memory_release & ~mem_ack
                         & ~core_in_reset & ~axi_reset;
@@ -489,7 +499,9 @@ module axi_regs #(
         bus_state <= 5'd1 << READ_ACCEPT;
         read_turn <= 1'b0;
       end else if (bus_state[WRITE_ACCEPT] | bus_state[READ_ACCEPT]) begin
-        if (memory_hit & memory_allowed & ~core_in_reset) begin
+        if (~write_handshake & ~read_handshake) begin
+          bus_state <= 5'd0;
+        end else if (memory_hit & memory_allowed & ~core_in_reset) begin
           bus_state <= 5'd1 << MEMORY_WAIT;
         end else begin
           bus_state <= bus_state[WRITE_ACCEPT] ? (5'd1 << WRITE_RESPONSE) : (5'd1 << READ_RESPONSE);
@@ -530,6 +542,17 @@ module axi_regs #(
     else
       read_data <= mem_rdata;
   end
+
+  // Every register with a reset at its reset value, for the divider hold. It
+  // is decoded from the registers themselves, because a flag could power up
+  // set. request_data has no reset.
+  assign regs_at_reset = (bus_state == 5'd0) & ~read_turn & (response == RESP_OKAY) & ~memory_owned
+                         & ~memory_request & ~memory_release
+                         & ~request_write & (request_address == 14'd0) & (request_strobe == 4'd0)
+                         & (read_data == 32'd0)
+                         & (cmd_capture == 2'd0) & (cmd_swap == 2'd0) & (cmd_cancel == 2'd0)
+                         & (events_clear == 10'd0) & ~events_clear_strobe
+                         & (setting_bits == {2{SETTING_RESET}});
 
   // Outputs
   assign s_axi_awready = bus_state[WRITE_ACCEPT];

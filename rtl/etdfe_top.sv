@@ -68,6 +68,7 @@ module etdfe_top #(
   logic core_reset_n;
   logic core_in_reset;
   logic axi_reset;
+  logic regs_at_reset;
   logic divided_clk;
   logic axi_clk;
 
@@ -75,6 +76,7 @@ module etdfe_top #(
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .axi_rst_n    (s_axi_aresetn),
+    .regs_at_reset(regs_at_reset),
     .divider_clear(divider_clear),
     .core_reset   (core_reset),
     .core_reset_n (core_reset_n),
@@ -170,6 +172,7 @@ module etdfe_top #(
     .axi_reset            (axi_reset),
     .core_in_reset        (core_in_reset),
     .scan_en              (scan_en),
+    .regs_at_reset        (regs_at_reset),
     .s_axi_awaddr         (s_axi_awaddr),
     .s_axi_awvalid        (s_axi_awvalid),
     .s_axi_awready        (s_axi_awready),

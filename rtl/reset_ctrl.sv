@@ -1,14 +1,15 @@
 // Reset controller: both pin resets are synchronized on core_clk, which never
-// stops. The AXI clock divider is cleared only while both are asserted, so a
-// reset of one domain alone leaves axi_clk running. The clear waits until the
-// registers on axi_clk have seen both resets, and after a synchronizer releases
-// its functional resets are held at least four more core cycles, so those
-// registers also see at least two edges in reset after the clear ends.
+// stops. While both are asserted, the AXI clock divider is held as soon as
+// axi_regs reports its registers at their reset values, and a reset of one
+// domain alone leaves axi_clk running. The first release clears the divider
+// for one more cycle, and each functional reset is held at least four more
+// core cycles, so the registers on axi_clk see two edges in reset after it.
 
 module reset_ctrl (
   input  logic core_clk,
   input  logic core_rst_n,
   input  logic axi_rst_n,
+  input  logic regs_at_reset,
   output logic divider_clear,
   output logic core_reset,
   output logic core_reset_n,
@@ -18,6 +19,9 @@ module reset_ctrl (
 
   logic core_sync;
   logic axi_sync;
+  logic both_sync;
+  logic divider_hold;
+  logic divider_release;
   logic [2:0] core_history;
   logic [2:0] axi_history;
   logic core_stretched;
@@ -44,8 +48,15 @@ module reset_ctrl (
     axi_history <= {axi_history[1:0], axi_sync};
   end
 
-  // Divider clear
-  assign divider_clear = core_sync & (&core_history) & axi_sync & (&axi_history);
+  // Divider clear. The hold waits for regs_at_reset rather than a count,
+  // because any count can power up looking finished before axi_clk has risen
+  // once. Until then a clear at each axi_clk fall keeps the clock running but
+  // brings axi_phase into step after power-up. From a four-state power-up the
+  // hold stays unknown, so the clear at the release makes the divider known.
+  assign both_sync = core_sync & axi_sync;
+  assign divider_hold = both_sync & (axi_phase | regs_at_reset);
+  assign divider_release = core_history[0] & axi_history[0] & ~both_sync;
+  assign divider_clear = divider_hold | divider_release;
 
   // Release stretch
   assign core_stretched = core_sync | (|core_history);

@@ -50,6 +50,7 @@ coverage_levels() {
 
 step model        python3 -m pytest -q model
 step four_state   bash scripts/four_state_reset.sh
+step power_up     bash scripts/power_up.sh
 step bench_top    signoff_partial signoff/etdfe_top.toml   --only lock,design,bench,mutants -j 8 --out build/signoff/ci-top
 step bench_chain  signoff_partial signoff/etdfe_chain.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-chain
 step coverage     coverage_levels

@@ -1970,6 +1970,7 @@ module etdfe_tb;
     check_count++;
     if (u_axi.stray_responses != 0)
       fail("responses arrived for transfers cut short by an AXI reset");
+    test_cut_transfers();
 
     // AXI reset alone in a capture, with traffic and the observation loop
     current_step = "AXI reset in a capture";
@@ -2026,6 +2027,86 @@ module etdfe_tb;
     if (aclk_errors != 0)
       fail("s_axi_aclk stopped during a reset of one domain");
     test_reset_release();
+    test_full_reset_on_bus();
+  endtask
+
+  // The master drops its valids with s_axi_aresetn after the slave has raised its readies, so the
+  // handshake edge finds the valids low and the transfer never took place. The monitor is off until
+  // then, because at the cut it could count the coming edge as a handshake.
+  task automatic cut_by_axi_reset(bit write, logic [15:0] address, logic [31:0] data, bit early, string what);
+    bit ready;
+    u_axi.monitor_on = 0;
+    if (write)
+      u_axi.offer_write(address, data, 4'hF, early, ready);
+    else
+      u_axi.offer_read(address, early, ready);
+    s_axi_aresetn = 0;
+    u_axi.release_bus();
+    check_count++;
+    if (!ready)
+      fail($sformatf("%s: no ready for 0x%04h", what, address));
+    wait_cycles(12);
+    s_axi_aresetn = 1;
+    u_axi.monitor_on = 1;
+  endtask
+
+  task automatic test_cut_transfers();
+    logic [31:0] data;
+    logic [31:0] setting_before;
+    logic [31:0] gain_before;
+    string where;
+    string what;
+    int point;
+    current_step = "transfers cut off by an AXI reset";
+
+    for (int early = 0; early < 2; early++) begin
+      where = early ? "right after the readies rose" : "in the cycle before the handshake edge";
+      point = 20 + early;
+
+      // A setting
+      what = $sformatf("PIVOT_MIN write cut off %s", where);
+      write_register(chain_register(0, PIVOT_MIN), 32'h3F80_0000 + 32'(early));
+      cut_by_axi_reset(1, chain_register(0, PIVOT_MIN), 32'h4120_0000, early, what);
+      check_register(chain_register(0, PIVOT_MIN), 32'h3F80_0000 + 32'(early), what);
+
+      // A capture command for an idle chain with its capture enable set
+      what = $sformatf("capture command cut off %s", where);
+      write_register(chain_register(0, ENABLE), 32'h1);
+      cut_by_axi_reset(1, CONTROL_ADDR, 32'h1, early, what);
+      check_state(0, IDLE, what);
+      check_events(0, what);
+      write_register(chain_register(0, ENABLE), 32'h0);
+
+      // An EVENTS clear, with a refused command's event set
+      what = $sformatf("EVENTS clear cut off %s", where);
+      write_register(CONTROL_ADDR, 32'h1);
+      check_events(32'h1 << EVENT_REFUSED, {what, ", before"});
+      cut_by_axi_reset(1, EVENTS_ADDR, 32'h0000_1F1F, early, what);
+      check_events(32'h1 << EVENT_REFUSED, what);
+      clear_events();
+
+      // A table write that would complete a staged point
+      what = $sformatf("table write cut off %s", where);
+      write_point(0, point, 17'h0_2345, 17'h1_5432, OKAY, {what, ", before"});
+      write_word(table_address(0, point, 0), 32'h0_0ACE, 4'hF, OKAY, {what, ", staging"});
+      cut_by_axi_reset(1, table_address(0, point, 1), 32'h0_0BD0, early, what);
+      check_point(0, point, 17'h0_2345, 17'h1_5432, what);
+
+      // A table read: no answer may come, and the next reads get their own data. They are compared
+      // with reads from before the cut, so this case stands apart from the writes above.
+      what = $sformatf("table read cut off %s", where);
+      read_register(chain_register(0, PIVOT_MIN), setting_before);
+      read_word(table_address(0, point, 0), gain_before, OKAY, {what, ", before"});
+      cut_by_axi_reset(0, table_address(0, point, 1), 0, early, what);
+      check_register(chain_register(0, PIVOT_MIN), setting_before, {what, ", register read after it"});
+      access_read(table_address(0, point, 0), data, OKAY, 1, gain_before, {what, ", table read after it"});
+    end
+
+    write_register(chain_register(0, PIVOT_MIN), 32'h0);
+    check_settings("after transfers cut off by an AXI reset");
+    check_count++;
+    if (u_axi.stray_responses != 0)
+      fail("responses arrived for transfers cut off before their handshake");
   endtask
 
   // In test mode s_axi_aclk is core_clk itself, in phase. Both resets are held meanwhile.
@@ -2100,6 +2181,134 @@ module etdfe_tb;
     wait_core_ready("reset release");
     settings_to_reset();
     check_settings("after the reset release");
+  endtask
+
+  // A slave drives BVALID and RVALID low during reset (AMBA AXI and ACE Protocol Specification, A3.1.2
+  // Reset), and the registers on axi_clk take a full reset before s_axi_aclk stops. The pins fall at this
+  // falling edge, and the handshake outputs are checked from the sixth core edge until the release.
+  task automatic full_reset_on_bus(string what);
+    string high;
+    int first_high;
+    aclk_watch = 0;
+    u_axi.monitor_on = 0;
+    core_rst_n = 0;
+    s_axi_aresetn = 0;
+    u_axi.release_bus();
+    wait_cycles(5);
+
+    first_high = 0;
+    for (int edge_number = 6; edge_number <= 16; edge_number++) begin
+      @(negedge core_clk);
+      check_count++;
+      high = "";
+      if (s_axi_awready !== 1'b0)
+        high = {high, $sformatf(" s_axi_awready=%b", s_axi_awready)};
+      if (s_axi_wready !== 1'b0)
+        high = {high, $sformatf(" s_axi_wready=%b", s_axi_wready)};
+      if (s_axi_arready !== 1'b0)
+        high = {high, $sformatf(" s_axi_arready=%b", s_axi_arready)};
+      if (s_axi_bvalid !== 1'b0)
+        high = {high, $sformatf(" s_axi_bvalid=%b", s_axi_bvalid)};
+      if (s_axi_rvalid !== 1'b0)
+        high = {high, $sformatf(" s_axi_rvalid=%b", s_axi_rvalid)};
+      if (high != "" && first_high == 0) begin
+        first_high = edge_number;
+        fail($sformatf("%s: handshake outputs not low at core edge %0d after both resets fell:%s", what,
+                       edge_number, high));
+      end
+    end
+
+    core_rst_n = 1;
+    s_axi_aresetn = 1;
+    u_axi.s_axi_bready = 1;
+    u_axi.s_axi_rready = 1;
+    u_axi.monitor_on = 1;
+    settings_to_reset();
+    restart_epochs();
+  endtask
+
+  // The first write and read after the release must work, and a response pending at the reset must
+  // not come out in their place
+  task automatic first_transfers(logic [31:0] value, string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    fork
+      write_word(chain_register(0, FLOOR), value, 4'hF, OKAY, {what, ", first write"});
+      begin
+        u_axi.read(chain_register(0, FLOOR), data, response);
+        expect_equal({what, ", first read response"}, response, OKAY);
+      end
+    join
+    expect_equal({what, ", first read"}, data, value);
+    wait_cycles(12);
+    aclk_watch = 1;
+    wait_core_ready(what);
+    check_reset_values(what);
+  endtask
+
+  task automatic test_full_reset_on_bus();
+    string what;
+    bit ready;
+    current_step = "full reset with the bus busy";
+
+    for (int phase = 0; phase < 2; phase++) begin
+      // Write response held by bready low
+      u_axi.s_axi_bready = 0;
+      u_axi.write_address_only(chain_register(0, FRACTION), 32'h66 + 32'(phase));
+      wait_cycles(6 + phase);
+      what = $sformatf("full reset with a write response waiting, s_axi_aclk %b", s_axi_aclk);
+      check_count++;
+      if (s_axi_bvalid !== 1'b1)
+        fail($sformatf("%s: no write response waiting", what));
+      full_reset_on_bus(what);
+      first_transfers(32'h123 + 32'(phase), what);
+
+      // Read response held by rready low, with data that differs from the register's reset value
+      write_register(chain_register(0, FLOOR), 32'h5A5);
+      u_axi.s_axi_rready = 0;
+      u_axi.read_address_only(chain_register(0, FLOOR));
+      wait_cycles(6 + phase);
+      what = $sformatf("full reset with a read response waiting, s_axi_aclk %b", s_axi_aclk);
+      check_count++;
+      if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== 32'h5A5)
+        fail($sformatf("%s: no read response waiting", what));
+      full_reset_on_bus(what);
+      first_transfers(32'h234 + 32'(phase), what);
+
+      // Readies raised, valids dropped with the resets before the handshake edge
+      u_axi.monitor_on = 0;
+      u_axi.offer_write(chain_register(0, FRACTION), 32'h77, 4'hF, phase[0], ready);
+      what = $sformatf("full reset with the write readies high, s_axi_aclk %b", s_axi_aclk);
+      check_count++;
+      if (!ready)
+        fail($sformatf("%s: no ready for the write", what));
+      full_reset_on_bus(what);
+      first_transfers(32'h345 + 32'(phase), what);
+
+      u_axi.monitor_on = 0;
+      u_axi.offer_read(chain_register(0, FRACTION), phase[0], ready);
+      what = $sformatf("full reset with the read ready high, s_axi_aclk %b", s_axi_aclk);
+      check_count++;
+      if (!ready)
+        fail($sformatf("%s: no ready for the read", what));
+      full_reset_on_bus(what);
+      first_transfers(32'h456 + 32'(phase), what);
+
+      // A table read still in the engine, with rready high
+      write_point(0, 12, 17'h0_0C0C, 17'h1_0CCC, OKAY, "before a full reset in a memory read");
+      u_axi.read_address_only(table_address(0, 12, phase));
+      wait_cycles(phase);
+      what = $sformatf("full reset in a memory read, s_axi_aclk %b", s_axi_aclk);
+      full_reset_on_bus(what);
+      first_transfers(32'h567 + 32'(phase), what);
+    end
+
+    check_count++;
+    if (u_axi.stray_responses != 0)
+      fail("responses arrived after a full reset for transfers from before it");
+    check_count++;
+    if (aclk_errors != 0)
+      fail("s_axi_aclk did not run after a full reset with the bus busy");
   endtask
 
   // A constant envelope passes the shaper unchanged, so with constant samples env_supply

@@ -401,6 +401,42 @@ module etdfe_tb_axi
     s_axi_wvalid = 0;
   endtask
 
+  // Valids held until the slave raises its readies, for the tests that cut a transfer off with an
+  // AXI reset before its handshake. Returns with the valids still high, at the core falling edge
+  // right after the s_axi_aclk edge that raised the readies when early is set, else at the one
+  // before the handshake edge.
+  task automatic offer_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                             input bit early, output bit ready);
+    int count;
+    drive_point();
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobes;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    ready = 0;
+    count = 0;
+    while (!ready && count < 2 * handshake_limit) begin
+      @(negedge core_clk);
+      count++;
+      ready = s_axi_aclk === early && s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+    end
+  endtask
+
+  task automatic offer_read(input logic [15:0] address, input bit early, output bit ready);
+    int count;
+    drive_point();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1;
+    ready = 0;
+    count = 0;
+    while (!ready && count < 2 * handshake_limit) begin
+      @(negedge core_clk);
+      count++;
+      ready = s_axi_aclk === early && s_axi_arready === 1'b1;
+    end
+  endtask
+
   // Response phase alone; got stays low when nothing comes within the limit
   task automatic read_response(input int limit, output logic [31:0] data, output logic [1:0] response,
                                output bit got);
