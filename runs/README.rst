@@ -366,3 +366,14 @@ run is the ``.rst`` file of its name.
      - pass
      - 45,675 cells without buffers and ties
      - SIGNOFF PASS, 27 checks; every figure as in ``signoff-7``
+   * - ``verify-2``
+     - RTL bench, power-up and four-state checks after the AXI slave's change
+     -
+     -
+     -
+     -
+     -
+     - top 71,359 cells at synthesis
+     - both new tests fail before the change and pass after; mutants 30/30,
+       19/20 (the survivor proved equivalent outside the command); coverage
+       100%/99.87% (top)

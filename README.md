@@ -90,7 +90,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests, the four-state reset check, `signoff run --only
+It runs the model's tests, the four-state reset check, the two-state
+power-up check, `signoff run --only
 lock,design,bench,mutants` and `--only coverage` at both levels, the flow of
 `etdfe_chain` through placement with its early sign-off and the floorplan
 and scan check, and the top's synthesis with its early sign-off. The last
@@ -109,6 +110,8 @@ fail:
 | utilization per level and of the die, SLVT share | `make utilization` | `make measure-cases` |
 | scan shift through every chain of the final netlists | `make scan-shift-chain`, `make scan-shift-top` | `make scan-shift-bad` |
 | four-state reset, no unknown control output | `make four-state` | its record in `runs/` |
+| two-state power-up: every state of the reset controller's and divider's flops and random power-ups, AXI reset before `s_axi_aclk` stops | `make power-up` | the RTL before `de5beb6` (`scripts/power_up.sh FOLDER`, `runs/verify-2.rst`) |
+| hand-off: every file present, every module defined, SPEF design names, setup and hold arcs at every data input | run by `make handoff` | `make handoff-cases` |
 | bus plan against the routed databases | `make bus-plan` | `make bus-plan-bad` |
 | floorplan, pins, macros, supplies and scan chains of a placed level | `make chain-check`, `make top-check` | its record in `runs/` |
 
@@ -124,7 +127,9 @@ builder's late delay buffers, leaves and clock gates are taken out or moved
 to earlier branches. It places both rounds' repairs first and then routes every net
 of the top once from its guides, since its incremental route stops on
 DRT-1231, and ends with a threshold swap that changes no wire.
-`make handoff` writes the top's hand-off views into `build/handoff/`, and
+`make handoff` writes the hand-off views into `build/handoff/` (the top's
+and the partition's netlists and SPEF, Liberty for each mode and corner
+written under the sign-off constraints) and checks them, and
 `make top-power-sources` the bump feed points for the top's drop analysis.
 `make cases` regenerates the test cases.
 
