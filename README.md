@@ -23,13 +23,22 @@ both levels.*
 338.04 x 169.02 um (57,134 um2, derived in `doc/specification.rst`). The
 partition `etdfe_chain` is signed off: its build by `make` in run
 `layout-8` gave SIGNOFF PASS in one whole sign-off run (`signoff-7`, 27
-checks), and its rebuild from an empty build folder on another machine
-(`layout-13`) gave the same figures and SIGNOFF PASS again (`signoff-10`). The top, built on that partition in `layout-12`, gave SIGNOFF
-OPEN (`signoff-9`): 26 checks pass and three stay open. It is three times
-its planned size, three engine registers miss hold at FF by up to 9.3 ps,
-and seven clock pins see up to 62.2 ps at TT against 60. The project's
-flat insertion check also fails (369.2 ps against 350). Every miss stands
-in `signoff/pending` with its figure and cause.
+checks), and its rebuilds from an empty build folder (`layout-13`,
+`layout-14`) gave the same figures, with SIGNOFF PASS again in `signoff-10`.
+The top, built on that partition in `layout-12`, gave SIGNOFF OPEN
+(`signoff-9`): 26 checks pass and three stay open. It is three times its
+planned size, three engine registers miss hold at FF by up to 9.3 ps, and
+seven clock pins see up to 62.2 ps at TT against 60. The project's flat
+insertion check also fails (369.2 ps against 350). Every miss stands in
+`signoff/pending` with its figure and cause.
+
+Since `signoff-9` the top's RTL has changed once, after the freeze, for two
+failing tests (`runs/verify-2.rst`): the AXI slave acts only on a complete
+handshake, and the AXI clock divider is held only once the register file
+has taken the reset. The top's figures in the table below are those of the
+previous RTL. Its rebuild with the change (`layout-14`) had reached the
+repair stage after routing when this was written, and has not been signed
+off.
 
 ## Targets and results
 
@@ -154,9 +163,12 @@ review or a failing test. The die outline is fixed with it at
   put a root buffer at the port and the divider's buffer in at the tree
   stage, split leaves over 52 ps at SS in the repair stage, estimate the
   changed clock nets on M5 and hold the fast round to a 15 ps margin
-  (`layout-13`). The top's build with these changes had reached detailed
-  routing when this was written, and none of them has been through its
-  repair stage or sign-off yet.
+  (`layout-13`). In `layout-14` the tree stage split more branches and put
+  the top's registers 36 ps later on average, the balance script delayed
+  the trunk to match, and the partitions' clock pin came to 162.0 ps on the
+  routed database, so the flat insertion delay will be further over 350 ps.
+  The cause was not traced. The insertion delay needs a faster trunk or a
+  shallower tree inside the partition, and neither has been tried.
 - The top's incremental detailed route after a repair stops on DRT-1231
   (a pin without access point) on pins that the repair did not touch, in
   `layout-7`, `layout-9`, `layout-10` and `layout-11`. The repair stage
@@ -166,6 +178,15 @@ review or a failing test. The die outline is fixed with it at
 - The partition meets setup at SS by 0.3 ps, at the output `out_q[1]`
   (`signoff-7`). The buffer swap skips paths to ports, because OpenSTA
   crashes on their points.
+- The functional timing views of the top carry no arcs at the AXI ports,
+  because OpenSTA's `write_timing_model` relates arcs only to clocks
+  defined on ports and `axi_clk` is generated inside the block. The
+  hand-off check rejects them, so `make handoff` fails until this is
+  solved. Seen on a small netlist and on the top's placed database of
+  `layout-14` with placement estimates; `make handoff` has not run on a
+  routed top.
+- The bench's cancel sweep passes with a cancel window of 6 cycles instead
+  of 4 (`runs/verify-2.rst`).
 - `signoff/pending` lists every check that fails, with its figure or cause.
 
 `runs/` holds the run table and a record of each run behind the figures
