@@ -377,3 +377,16 @@ run is the ``.rst`` file of its name.
      - both new tests fail before the change and pass after; mutants 30/30,
        19/20 (the survivor proved equivalent outside the command); coverage
        100%/99.87% (top)
+   * - ``layout-14``
+     - both levels rebuilt for the AXI slave's change; the top into the
+       route of its repair stage
+     - top +0.014 (flow, global route); -11.7 after the clock changes on
+       the routed top
+     -
+     - top +10.0 (flow, global route)
+     - 0
+     - top 0 after detailed route; 3 in the repair stage's route when
+       recorded
+     - top 71,359 cells at synthesis, 492.4 mm after detailed route
+     - the partition repeats ``layout-13``; the top's registers 36 ps later
+       at the tree stage and the partition pin at 162.0 ps; not finished

@@ -67,6 +67,30 @@ partition's registers will be further over 350 ps than in ``signoff-9``.
 
 The repair stage's clock script on the routed database::
 
-    Clock ECO, before: top registers on core_clk 62.4 to 373.8 ps, mean 324.1 ps, 6495 over 312 ps, partition pin 162.0 ps
     Before repair, slow: setup worst slack -6.9 ps TNS -40.3 ps, hold worst slack -42.6 ps TNS -104.0 ps
+    Clock ECO, before: top registers on core_clk 62.4 to 373.8 ps, mean 324.1 ps, 6495 over 312 ps, partition pin 162.0 ps
     Clock ECO: clknet_leaf_35_core_clk_regs split, its worst register clock slew 79.3 ps, 20 and 20 loads
+    Clock ECO: clknet_leaf_5_u_engine\/u_accumulator1\/u_ring_x\/ring_clk split, its worst register clock slew 95.5 ps, 20 and 20 loads
+    Clock ECO, extracted parasitics read again: top registers on core_clk 62.4 to 377.8 ps, mean 317.0 ps, 5288 over 312 ps, partition pin 162.0 ps
+    After clock changes, slow: setup worst slack -11.7 ps TNS -133.2 ps, hold worst slack -47.2 ps TNS -1133.3 ps
+
+The script took 16 delay buffers out, moved 13 clock gates to earlier branches,
+and split 10 leaves whose worst register clock slew was over 52 ps at SS (up
+to 95.5 ps on an accumulator ring). The mean came 7 ps earlier, but the
+latest top register did not, and 5,288 register clock pins stay over the
+script's 312 ps cap. The fast round then inserted 2,688 hold buffers
+against the moved branches.
+
+The repair stage then placed both rounds' repairs and routed every net of
+the top again from its guides. That route had 25,116 violations after the
+first pass, 4,135 after the second and 3 after the fifth (494.7 mm, 818,892
+vias), and was still working on those 3 when this record was written, at
+about 10 minutes a pass.
+
+What did not run
+----------------
+
+The top's repair stage did not end in the session, so its threshold swap,
+the final stage, the picture, ``make handoff`` and every sign-off of the
+top on this RTL are still to come. The top's figures in the README stay
+those of ``layout-12`` and ``signoff-9``, which are of the previous RTL.
