@@ -62,11 +62,41 @@ its own instance path after the top's file, as in OpenSTA:
 
 Each Liberty file is written from the routed block with the sign-off
 constraints of its mode and without driving cells, so the integrator's own
-drivers add to its arcs. Note that in the functional mode the AXI registers
-run on ``axi_clk``, which the block generates from ``core_clk``. OpenSTA's
-timing-model writer relates arcs only to clocks defined on ports, so the
-functional views carry no arcs at the AXI ports, and the hand-off check
-rejects them. The shift views time the AXI ports against ``core_clk``.
+drivers add to its arcs. Every arc is related to ``core_clk``, the block's
+only clock input, and counts the clock's insertion delay inside the block.
+
+In the functional mode the AXI registers run on ``axi_clk``, which the block
+divides from ``core_clk``. OpenSTA's timing-model writer relates arcs only
+to clocks defined on ports, so it gives the AXI ports no arcs, and in both
+modes it times ``s_axi_aclk`` from itself. ``flow/top/axi_arcs.tcl``
+therefore measures these arcs on the routed block and writes them into the
+views in place of the writer's own:
+
+* setup and hold at each AXI input, against the ``core_clk`` edge that
+  starts the ``axi_clk`` cycle in which the input is sampled;
+* clock to output at each AXI output and at ``s_axi_aclk``, from that same
+  edge, over the loads of the view's output table. In the shift mode
+  ``s_axi_aclk`` follows ``core_clk`` through the clock mux and its arc is
+  combinational.
+
+An AXI transfer therefore spans two ``core_clk`` cycles in the views. At the
+chip level, ``s_axi_aclk`` is a clock generated on the block's pin from
+``core_clk``, divided by two, and the AXI paths need a multicycle of two,
+as in OpenSTA:
+
+.. code-block:: tcl
+
+   create_generated_clock -name s_axi_aclk -source [get_ports core_clk] \
+     -divide_by 2 [get_pins u_etdfe/s_axi_aclk]
+   set_multicycle_path -setup 2 -end -from [get_clocks s_axi_aclk] -to [get_clocks core_clk]
+   set_multicycle_path -hold 1 -end -from [get_clocks s_axi_aclk] -to [get_clocks core_clk]
+   set_multicycle_path -setup 2 -start -from [get_clocks core_clk] -to [get_clocks s_axi_aclk]
+   set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to [get_clocks s_axi_aclk]
+
+The shift views are written with ``scan_en`` free, so they hold the arcs of
+both shift and capture at the 10 ns test clock. Held at 1, ``scan_en`` would
+reach the clock gates' test enables, and OpenSTA then passes no clock edge
+through them and leaves the gated registers without arcs.
 
 The constraints in ``flow/constraints/etdfe_top.sdc`` are the source, with
 the mode chosen by ``SIGNOFF_MODE``. ``scripts/check_handoff.py`` passes
@@ -77,6 +107,8 @@ Liberty file must also have setup and hold arcs at every AXI input and every
 ``ch*_in_*`` and ``ch*_obs_*`` input, and the shift views at every
 ``scan_in`` bit as well. Address bits 1:0 of ``s_axi_awaddr`` and
 ``s_axi_araddr`` are exempt, because the register file never reads them.
+Every AXI output and ``s_axi_aclk`` must have an arc, and every arc must
+be related to an input pin.
 
 The SRAM power assumed for the drop analysis is the specification's: 2 mW per
 256x34 macro, 3 mW per 256x64 and 2 mW per 1R1W at full rate, 42 mW for the

@@ -14,7 +14,8 @@ FLOW_KIT_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef)
 handoff: $(FLOW_TOP_BUILD)/final.odb $(FLOW_CHAIN_BUILD)/final.odb
 	$(foreach mode,$(FLOW_HANDOFF_MODES),$(foreach corner,$(FLOW_HANDOFF_CORNERS), \
 	  $(call flow_orfs,top,run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
-	  RUN_LOG_NAME_STEM=views_$(mode)_$(corner) HANDOFF_MODE=$(mode) CORNERS=$(corner)) &&)) true
+	  RUN_LOG_NAME_STEM=views_$(mode)_$(corner) HANDOFF_MODE=$(mode) CORNERS=$(corner) \
+	  VIEWS_ARCS_TCL=$(FLOW_DIR)/top/axi_arcs.tcl) &&)) true
 	$(foreach mode,$(FLOW_HANDOFF_MODES),$(call flow_orfs,top,run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_mode_sdc.tcl \
 	  RUN_LOG_NAME_STEM=sdc_$(mode) HANDOFF_MODE=$(mode) CORNERS=slow) &&) true
 	rm -rf $(FLOW_HANDOFF)
@@ -56,3 +57,5 @@ handoff-cases:
 	  etdfe_chain.v,etdfe_chain.v: module booth_recode is defined nowhere)
 	$(call handoff_must_fail,handoff_axi_no_hold,handoff_axi_no_hold.lib,\
 	  etdfe_top_func_fast.lib,etdfe_top_func_fast.lib: s_axi_wvalid has no hold arc)
+	$(call handoff_must_fail,handoff_aclk_self,handoff_aclk_self.lib,\
+	  etdfe_top_shift_slow.lib,etdfe_top_shift_slow.lib: rising_edge arc of s_axi_aclk is related to s_axi_aclk)

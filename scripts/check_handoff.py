@@ -25,6 +25,9 @@ CHANNEL_INPUTS = [(f'ch{channel}_{name}', width) for channel in (0, 1)
                   for name, width in (('in_i', 12), ('in_q', 12), ('in_valid', 1), ('in_slot', 1),
                                       ('obs_i', 12), ('obs_q', 12), ('obs_valid', 1))]
 SCAN_INPUTS = [('scan_in', 32)]
+AXI_OUTPUTS = [('s_axi_aclk', 1), ('s_axi_awready', 1), ('s_axi_wready', 1), ('s_axi_bvalid', 1),
+               ('s_axi_bresp', 2), ('s_axi_arready', 1), ('s_axi_rvalid', 1), ('s_axi_rdata', 32),
+               ('s_axi_rresp', 2)]
 
 # The register file decodes word addresses and never reads address bits 1:0,
 # so these ports have no arc in any mode
@@ -271,13 +274,27 @@ def pin_names(bus, name):
     return [f'{base}[{index}]' for index in range(min(first, last), max(first, last) + 1)]
 
 
-def timing_types(children):
-    return {attributes.get('timing_type', 'combinational')
-            for kind, _, attributes, _ in children if kind == 'timing'}
+def timing_groups(children):
+    """(timing type, related pins) of each timing group."""
+    return [(attributes.get('timing_type', 'combinational'), attributes.get('related_pin', '').split())
+            for kind, _, attributes, _ in children if kind == 'timing']
 
 
-def liberty_arcs(path):
-    """{pin: set of timing types} of the top's cell."""
+class Pin:
+    def __init__(self):
+        self.direction = None
+        self.arcs = []
+
+    def add(self, attributes, children):
+        self.direction = attributes.get('direction', self.direction)
+        self.arcs += timing_groups(children)
+
+    def types(self):
+        return {kind for kind, _ in self.arcs}
+
+
+def liberty_pins(path):
+    """{pin: Pin} of the top's cell."""
     name = os.path.basename(path)
     _, library = read_liberty(path)
     cells = [group for group in library if group[0] == 'cell']
@@ -285,30 +302,29 @@ def liberty_arcs(path):
         raise CheckError(f'{name}: cells {[group[1] for group in cells]}, expected exactly [{TOP!r}]')
     cell_children = cells[0][3]
     types = library + cell_children
-    arcs = {}
+    pins = {}
     for kind, args, attributes, children in cell_children:
         if kind == 'pin':
             for pin in args:
                 for bit in pin_names(None, pin):
-                    arcs.setdefault(bit, set()).update(timing_types(children))
+                    pins.setdefault(bit, Pin()).add(attributes, children)
         elif kind == 'bus':
             if len(args) != 1:
                 raise CheckError(f'{name}: bus group with arguments {args}')
             span = bus_range(types, attributes.get('bus_type', ''))
             if span is None:
                 raise CheckError(f'{name}: bus {args[0]} has no bus type with bit_from and bit_to')
-            shared = timing_types(children)
             for index in span:
-                arcs.setdefault(f'{args[0]}[{index}]', set()).update(shared)
-            for kind_inner, args_inner, _, children_inner in children:
+                pins.setdefault(f'{args[0]}[{index}]', Pin()).add(attributes, children)
+            for kind_inner, args_inner, attributes_inner, children_inner in children:
                 if kind_inner != 'pin':
                     continue
                 for pin in args_inner:
                     for bit in pin_names(args[0], pin):
-                        if bit not in arcs:
+                        if bit not in pins:
                             raise CheckError(f'{name}: pin {bit} lies outside bus {args[0]}')
-                        arcs[bit].update(timing_types(children_inner))
-    return arcs
+                        pins[bit].add(attributes_inner, children_inner)
+    return pins
 
 
 def check_liberty(folder, problems):
@@ -318,18 +334,31 @@ def check_liberty(folder, problems):
     for name in LIBERTY:
         mode = name[len(TOP) + 1:].split('_')[0]
         try:
-            arcs = liberty_arcs(os.path.join(folder, name))
+            pins = liberty_pins(os.path.join(folder, name))
         except (CheckError, OSError) as error:
             problems.append(str(error))
             continue
         for pin in expected[mode]:
-            if pin not in arcs:
+            if pin not in pins:
                 problems.append(f'{name}: no pin {pin}')
                 continue
             for label, kinds in (('setup', SETUP), ('hold', HOLD)):
-                if not arcs[pin] & kinds:
+                if not pins[pin].types() & kinds:
                     problems.append(f'{name}: {pin} has no {label} arc')
             checked += 1
+
+        # Every output that the AXI master times, the clock included, needs
+        # an arc, and every arc must start at an input
+        for pin in bits(AXI_OUTPUTS):
+            if pin not in pins:
+                problems.append(f'{name}: no pin {pin}')
+            elif not pins[pin].arcs:
+                problems.append(f'{name}: {pin} has no arc')
+        for pin, data in sorted(pins.items()):
+            for kind, related in data.arcs:
+                for other in related:
+                    if other not in pins or pins[other].direction != 'input':
+                        problems.append(f'{name}: {kind} arc of {pin} is related to {other}, which is no input')
     return checked
 
 

@@ -19,6 +19,13 @@ if {[info exists ::env(HANDOFF_MODE)]} {
 
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_sdc $::env(LEVEL_SDC)
+# The shift view leaves scan_en free, so that it holds the arcs of shift and
+# capture at the test clock. Held at 1, scan_en drives the clock gates' SE
+# pins, and OpenSTA then passes no clock edge through them, which leaves the
+# gated registers without arcs.
+if {[info exists ::SIGNOFF_MODE] && $::SIGNOFF_MODE eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
@@ -26,3 +33,8 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$view.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+
+# Arcs that the model leaves out or gets wrong, measured by a script of the level
+if {[env_var_exists_and_non_empty VIEWS_ARCS_TCL]} {
+  source $::env(VIEWS_ARCS_TCL)
+}
