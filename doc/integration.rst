@@ -108,7 +108,10 @@ Liberty file must also have setup and hold arcs at every AXI input and every
 ``scan_in`` bit as well. Address bits 1:0 of ``s_axi_awaddr`` and
 ``s_axi_araddr`` are exempt, because the register file never reads them.
 Every AXI output and ``s_axi_aclk`` must have an arc, and every arc must
-be related to an input pin.
+be related to an input pin. ``make handoff-timing`` reads each functional
+view as one cell of a chip-level netlist, under the constraints above and
+the specification's 800 ps budgets at the AXI ports, and fails on a
+negative slack or on an AXI port without a path.
 
 The SRAM power assumed for the drop analysis is the specification's: 2 mW per
 256x34 macro, 3 mW per 256x64 and 2 mW per 1R1W at full rate, 42 mW for the

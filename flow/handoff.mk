@@ -5,12 +5,13 @@ FLOW_HANDOFF := $(FLOW_BUILD)/../handoff
 FLOW_HANDOFF_MODES := func shift
 FLOW_HANDOFF_CORNERS := slow typical fast
 FLOW_HANDOFF_CHECK := $(FLOW_DIR)/../scripts/check_handoff.py
+FLOW_HANDOFF_TIMING := $(FLOW_DIR)/../scripts/handoff_timing.tcl
 
 # Cells and macros that a hand-off netlist may instantiate besides its own
 # modules
 FLOW_KIT_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef)
 
-.PHONY: handoff handoff-cases
+.PHONY: handoff handoff-timing handoff-cases
 handoff: $(FLOW_TOP_BUILD)/final.odb $(FLOW_CHAIN_BUILD)/final.odb
 	$(foreach mode,$(FLOW_HANDOFF_MODES),$(foreach corner,$(FLOW_HANDOFF_CORNERS), \
 	  $(call flow_orfs,top,run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
@@ -31,6 +32,12 @@ handoff: $(FLOW_TOP_BUILD)/final.odb $(FLOW_CHAIN_BUILD)/final.odb
 	cp $(foreach mode,$(FLOW_HANDOFF_MODES),$(FLOW_TOP_RESULTS)/etdfe_top_$(mode).sdc) $(FLOW_HANDOFF)/
 	cp $(FLOW_DIR)/../doc/bus_plan.rst $(FLOW_DIR)/../doc/integration.rst $(FLOW_HANDOFF)/
 	python3 $(FLOW_HANDOFF_CHECK) $(FLOW_HANDOFF) --lef $(FLOW_KIT_LEFS)
+
+# The AXI ports' timing in the functional views, read as the chip level reads
+# them, against the specification's budgets
+handoff-timing:
+	$(foreach corner,$(FLOW_HANDOFF_CORNERS),HANDOFF=$(FLOW_HANDOFF) CORNER=$(corner) \
+	  WORK=$(FLOW_BUILD)/../handoff-timing sta -no_splash -exit $(FLOW_HANDOFF_TIMING) &&) true
 
 # The hand-off check must fail on each bad input, and for the reason named.
 # Each case is a copy of a hand-off (HANDOFF_CASES_BASE) with one file
@@ -59,3 +66,13 @@ handoff-cases:
 	  etdfe_top_func_fast.lib,etdfe_top_func_fast.lib: s_axi_wvalid has no hold arc)
 	$(call handoff_must_fail,handoff_aclk_self,handoff_aclk_self.lib,\
 	  etdfe_top_shift_slow.lib,etdfe_top_shift_slow.lib: rising_edge arc of s_axi_aclk is related to s_axi_aclk)
+	@rm -rf $(HANDOFF_CASES_WORK)/handoff_timing_no_hold
+	@mkdir -p $(HANDOFF_CASES_WORK)
+	cp -r $(HANDOFF_CASES_BASE) $(HANDOFF_CASES_WORK)/handoff_timing_no_hold
+	cp $(HANDOFF_CASES)/handoff_axi_no_hold.lib $(HANDOFF_CASES_WORK)/handoff_timing_no_hold/etdfe_top_func_fast.lib
+	@if HANDOFF=$(HANDOFF_CASES_WORK)/handoff_timing_no_hold CORNER=fast WORK=$(HANDOFF_CASES_WORK)/handoff_timing_work \
+	  sta -no_splash -exit $(FLOW_HANDOFF_TIMING) >$(HANDOFF_CASES_WORK)/handoff_timing_no_hold.log 2>&1; then \
+	  echo "handoff_timing_no_hold: passed a bad input"; exit 1; fi
+	@grep -q -- 'without a path: s_axi_wvalid (min)' $(HANDOFF_CASES_WORK)/handoff_timing_no_hold.log || \
+	  { echo "handoff_timing_no_hold: failed, but not for the missing hold arc"; exit 1; }
+	@echo "handoff_timing_no_hold: fails on its bad input as it must"

@@ -45,11 +45,13 @@ step signoff_top   verdict signoff/etdfe_top.toml
 
 # Own checks
 step four_state      bash scripts/four_state_reset.sh
+step power_up        make power-up
 step scan_shift      make scan-shift-chain scan-shift-top
 step flat_timing     make flat-timing
 step clock_insertion make clock-insertion
 step utilization     make utilization
 step bus_plan        make bus-plan
+step handoff         make handoff handoff-timing
 
 echo
 if ((failed > 0)); then

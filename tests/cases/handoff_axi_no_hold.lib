@@ -3,6 +3,34 @@ library (etdfe_top) {
   delay_model : table_lookup;
   time_unit : "1ps";
   capacitive_load_unit (1,fF);
+  type ("scan_in") {
+    base_type : array;
+    data_type : bit;
+    bit_width : 32;
+    bit_from : 31;
+    bit_to : 0;
+  }
+  type ("s_axi_bresp") {
+    base_type : array;
+    data_type : bit;
+    bit_width : 2;
+    bit_from : 1;
+    bit_to : 0;
+  }
+  type ("s_axi_rresp") {
+    base_type : array;
+    data_type : bit;
+    bit_width : 2;
+    bit_from : 1;
+    bit_to : 0;
+  }
+  type ("s_axi_rdata") {
+    base_type : array;
+    data_type : bit;
+    bit_width : 32;
+    bit_from : 31;
+    bit_to : 0;
+  }
   type ("s_axi_awaddr") {
     base_type : array;
     data_type : bit;
@@ -467,6 +495,134 @@ library (etdfe_top) {
         timing_type : setup_rising;
         rise_constraint(scalar) { values("25.0"); }
         fall_constraint(scalar) { values("20.0"); }
+      }
+    }
+      bus("scan_in") {
+      bus_type : scan_in;
+      direction : input;
+      capacitance : 0.6;
+      timing() {
+        related_pin : "core_clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) { values("-8.0"); }
+        fall_constraint(scalar) { values("4.0"); }
+      }
+      timing() {
+        related_pin : "core_clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) { values("25.0"); }
+        fall_constraint(scalar) { values("20.0"); }
+      }
+    }
+    pin("s_axi_aclk") {
+      direction : output;
+      capacitance : 0.0;
+      timing() {
+        related_pin : "core_clk";
+        timing_type : rising_edge;
+        cell_rise(scalar) { values("450.0"); }
+        rise_transition(scalar) { values("20.0"); }
+        cell_fall(scalar) { values("450.0"); }
+        fall_transition(scalar) { values("20.0"); }
+      }
+    }
+    pin("s_axi_awready") {
+      direction : output;
+      capacitance : 0.0;
+      timing() {
+        related_pin : "core_clk";
+        timing_type : rising_edge;
+        cell_rise(scalar) { values("450.0"); }
+        rise_transition(scalar) { values("20.0"); }
+        cell_fall(scalar) { values("450.0"); }
+        fall_transition(scalar) { values("20.0"); }
+      }
+    }
+    pin("s_axi_wready") {
+      direction : output;
+      capacitance : 0.0;
+      timing() {
+        related_pin : "core_clk";
+        timing_type : rising_edge;
+        cell_rise(scalar) { values("450.0"); }
+        rise_transition(scalar) { values("20.0"); }
+        cell_fall(scalar) { values("450.0"); }
+        fall_transition(scalar) { values("20.0"); }
+      }
+    }
+    pin("s_axi_bvalid") {
+      direction : output;
+      capacitance : 0.0;
+      timing() {
+        related_pin : "core_clk";
+        timing_type : rising_edge;
+        cell_rise(scalar) { values("450.0"); }
+        rise_transition(scalar) { values("20.0"); }
+        cell_fall(scalar) { values("450.0"); }
+        fall_transition(scalar) { values("20.0"); }
+      }
+    }
+    pin("s_axi_arready") {
+      direction : output;
+      capacitance : 0.0;
+      timing() {
+        related_pin : "core_clk";
+        timing_type : rising_edge;
+        cell_rise(scalar) { values("450.0"); }
+        rise_transition(scalar) { values("20.0"); }
+        cell_fall(scalar) { values("450.0"); }
+        fall_transition(scalar) { values("20.0"); }
+      }
+    }
+    pin("s_axi_rvalid") {
+      direction : output;
+      capacitance : 0.0;
+      timing() {
+        related_pin : "core_clk";
+        timing_type : rising_edge;
+        cell_rise(scalar) { values("450.0"); }
+        rise_transition(scalar) { values("20.0"); }
+        cell_fall(scalar) { values("450.0"); }
+        fall_transition(scalar) { values("20.0"); }
+      }
+    }
+    bus("s_axi_bresp") {
+      bus_type : s_axi_bresp;
+      direction : output;
+      capacitance : 0.0;
+      timing() {
+        related_pin : "core_clk";
+        timing_type : rising_edge;
+        cell_rise(scalar) { values("450.0"); }
+        rise_transition(scalar) { values("20.0"); }
+        cell_fall(scalar) { values("450.0"); }
+        fall_transition(scalar) { values("20.0"); }
+      }
+    }
+    bus("s_axi_rresp") {
+      bus_type : s_axi_rresp;
+      direction : output;
+      capacitance : 0.0;
+      timing() {
+        related_pin : "core_clk";
+        timing_type : rising_edge;
+        cell_rise(scalar) { values("450.0"); }
+        rise_transition(scalar) { values("20.0"); }
+        cell_fall(scalar) { values("450.0"); }
+        fall_transition(scalar) { values("20.0"); }
+      }
+    }
+    bus("s_axi_rdata") {
+      bus_type : s_axi_rdata;
+      direction : output;
+      capacitance : 0.0;
+      timing() {
+        related_pin : "core_clk";
+        timing_type : rising_edge;
+        cell_rise(scalar) { values("450.0"); }
+        rise_transition(scalar) { values("20.0"); }
+        cell_fall(scalar) { values("450.0"); }
+        fall_transition(scalar) { values("20.0"); }
       }
     }
   }

@@ -120,7 +120,8 @@ fail:
 | scan shift through every chain of the final netlists | `make scan-shift-chain`, `make scan-shift-top` | `make scan-shift-bad` |
 | four-state reset, no unknown control output | `make four-state` | its record in `runs/` |
 | two-state power-up: every state of the reset controller's and divider's flops and random power-ups, AXI reset before `s_axi_aclk` stops | `make power-up` | the RTL before `de5beb6` (`scripts/power_up.sh FOLDER`, `runs/verify-2.rst`) |
-| hand-off: every file present, every module defined, SPEF design names, setup and hold arcs at every data input | run by `make handoff` | `make handoff-cases` |
+| hand-off: every file present, every module defined, SPEF design names, setup and hold arcs at every data input, an arc at every AXI output, every arc related to an input | run by `make handoff` | `make handoff-cases` |
+| AXI port timing of the functional views at the chip level, against the 800 ps budgets | `make handoff-timing` | `make handoff-cases` |
 | bus plan against the routed databases | `make bus-plan` | `make bus-plan-bad` |
 | floorplan, pins, macros, supplies and scan chains of a placed level | `make chain-check`, `make top-check` | its record in `runs/` |
 
