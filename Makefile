@@ -31,6 +31,7 @@ power-up:
 	bash scripts/power_up.sh
 
 -include flow/flow.mk
+-include flow/top_repair.mk
 -include flow/handoff.mk
 -include scripts/measure.mk
 -include scripts/scan_shift.mk

@@ -1,5 +1,5 @@
 name,figure,value
-etdfe_chain,bench_cycles,55507
+etdfe_chain,bench_cycles,55508
 etdfe_chain,bench_latency_max_cycles,48
 etdfe_chain,bench_point_cycles,1024
 etdfe_chain,bench_refit_cycles,2284
@@ -11,7 +11,7 @@ etdfe_chain,excepted_endpoints,0
 etdfe_chain,exceptions,2
 etdfe_chain,hold_slack_ns,0.012543
 etdfe_chain,period_ns,1
-etdfe_chain,power_mw,65.1428
+etdfe_chain,power_mw,65.1427
 etdfe_chain,setup_slack_ns,0.000309
 etdfe_chain,synth_cells,45675
 etdfe_chain,timed_endpoints,22070
