@@ -1,5 +1,5 @@
 .. Written by scripts/bus_plan.py from flow/bus_plan.toml and bus_plan.rst.in,
-   with the figures of the layout-8 (partition) and layout-11 (top) databases. Edit those and run it again.
+   with the figures of the layout-8 (partition) and layout-14 (top) databases. Edit those and run it again.
 
 Bus plan
 ========
@@ -58,13 +58,16 @@ The planned lengths, repeaters and layers of the partition come from its
 first routed run (``layout-1``), lengths rounded up to 5 um. A path through
 a wide fan-out or around the SRAM row runs up to 2.4 times its Manhattan
 length there, so placed lengths understate those buses. The top's planned
-lengths are still its placed Manhattan lengths along the repeaters, rounded
+lengths were first its placed Manhattan lengths along the repeaters, rounded
 up to 5 um, and its planned layers those that global routing gave at least
-5% of a bus's guides. Both must be set again from the top's first routed
-run. The top's buses ``axi_write_data``, ``top_scan_out``, ``accumulator1_w``,
-``accumulator1_v_q`` and ``points_gain_sign`` were added later and take their
-figures from the routed ``layout-3`` databases, rounded the same way. The
-measured length and the figures in parentheses are from the layout-8 (partition) and layout-11 (top)
+5% of a bus's guides. The buses ``axi_write_data``, ``top_scan_out``,
+``accumulator1_w``, ``accumulator1_v_q`` and ``points_gain_sign`` were added
+later with figures from the routed ``layout-3`` databases. The lengths of
+``ch0_settings``, ``ch0_engine_requests``, ``accumulator0_ring_x``,
+``accumulator1_w``, ``points_d3`` and ``points_gain_sign``, and the layers of
+``ch1_engine_requests``, ``accumulator1_w`` and ``points_gain_sign``, are
+taken from the routed top of ``layout-14``, whose placement shortened them. The
+measured length and the figures in parentheses are from the layout-8 (partition) and layout-14 (top)
 databases, and a figure outside its tolerance is marked with an asterisk.
 
 Partition
@@ -90,7 +93,7 @@ drive both the east pins and the capture ring.
      - from
      - to
      - length, plan (um)
-     - length, layout-8 (partition) and layout-11 (top) (um)
+     - length, layout-8 (partition) and layout-14 (top) (um)
      - stations
      - repeaters per bit
      - layers
@@ -317,7 +320,7 @@ spread them past 60 um.
      - from
      - to
      - length, plan (um)
-     - length, layout-8 (partition) and layout-11 (top) (um)
+     - length, layout-8 (partition) and layout-14 (top) (um)
      - stations
      - repeaters per bit
      - layers
@@ -326,7 +329,7 @@ spread them past 60 um.
      - ``ch0_obs_*`` ports, south edge
      - ``u_chain0`` ``obs_*`` pins
      - 185 ± 46
-     - 181
+     - 161
      - 0
      - 3 (3)
      - M3 M5 M7 (M5 M7)
@@ -344,7 +347,7 @@ spread them past 60 um.
      - ``u_chain1`` ``out_*`` pins
      - ``ch1_out_*`` ports, east edge
      - 120 ± 30
-     - 117
+     - 115
      - 0
      - 2 (2)
      - M3 M4 M5 (M3 M4 M5)
@@ -353,43 +356,43 @@ spread them past 60 um.
      - ``u_chain1`` ``env_*`` pins
      - ``ch1_env_*`` ports, north edge
      - 215 ± 54
-     - 212
+     - 197
      - 0
      - 2 (2)
-     - M3 M5 M6 M7 (M3 M5 M7)
+     - M3 M5 M6 M7 (M5 M7)
    * - ``ch0_settings``
      - 71
      - chain 0 settings in ``u_regs``
      - ``u_chain0`` ``cfg_*`` pins
-     - 140 ± 35
-     - 138
+     - 105 ± 26
+     - 105
      - 0
      - 2 (2)
-     - M3 M4 M5 M6 M7 (M5 M7)
+     - M3 M4 M5 M6 M7 (M3 M5 M7)
    * - ``ch0_engine_requests``
      - 15
      - ``u_engine`` memory access and control
      - ``u_chain0`` ``mem_rd_*``, ``mem_cap_*``, ``mem_swap_req`` pins
-     - 170 ± 42
-     - 168
+     - 80 ± 20
+     - 80
      - 0
-     - 3 (3)
+     - 3 (2)
      - M4 M5 M6 (M4 M5)
    * - ``ch1_engine_requests``
      - 15
      - ``u_engine`` memory access and control
      - ``u_chain1`` ``mem_rd_*``, ``mem_cap_*``, ``mem_swap_req`` pins
      - 160 ± 40
-     - 159
+     - 132
      - 0
-     - 3 (3)
-     - M3 M4 M5 M6 (M4 M6)
+     - 3 (2)
+     - M2 M4 M6 (M2 M4 M6)
    * - ``ch0_table_write``
      - 45
      - ``u_engine`` point pass and memory access
      - ``u_chain0`` ``mem_wr*`` pins
      - 45 ± 11
-     - 44
+     - 47
      - 0
      - 0 (0)
      - M5 (M5)
@@ -398,25 +401,25 @@ spread them past 60 um.
      - ``u_chain0`` ``mem_*`` outputs
      - ``u_engine``, ``u_regs``
      - 195 ± 49
-     - 191
+     - 228
      - 0
-     - 2 (2)
-     - M3 M4 M5 M6 (M4 M5 M6)
+     - 2 (3)
+     - M3 M4 M5 M6 (M3 M4 M5)
    * - ``ch1_engine_returns``
      - 71
      - ``u_chain1`` ``mem_*`` outputs
      - ``u_engine``, ``u_regs``
      - 170 ± 42
-     - 169
+     - 183
      - 0
      - 2 (2)
-     - M3 M4 M5 M6 (M3 M4 M5)
+     - M3 M4 M5 M6 (M4 M6)
    * - ``ch0_scan_in``
      - 8
      - ``scan_in[7:0]`` ports, south edge
      - ``u_chain0`` ``scan_in`` pins
      - 190 ± 48
-     - 190
+     - 182
      - 0
      - 3 (3)
      - M5 M6 M7 (M5 M6 M7)
@@ -428,13 +431,13 @@ spread them past 60 um.
      - 68
      - 0
      - 1 (1)
-     - M3 M4 M5 M6 (M3 M4 M5 M6)
+     - M3 M4 M5 M6 (M4 M5)
    * - ``ch0_scan_out``
      - 8
      - ``u_chain0`` ``scan_out`` pins
      - ``scan_out[7:0]`` ports, south edge
      - 185 ± 46
-     - 183
+     - 182
      - 0
      - 1 (1)
      - M4 M5 M6 M7 (M5 M6 M7)
@@ -452,43 +455,43 @@ spread them past 60 um.
      - last register of each top scan chain, in ``u_engine`` and ``u_regs``
      - ``scan_out[31:16]`` ports, south edge
      - 420 ± 105
-     - 415
+     - 406
      - 0
-     - 7 (7)
-     - M2 M3 M4 M5 M6 (M2 M4 M5 M6)
+     - 7 (6)
+     - M2 M3 M4 M5 M6 (M4 M5 M6)
    * - ``axi_write_data``
      - 32
      - ``s_axi_wdata`` ports, south edge
      - memory write data register in ``u_regs`` (``mem_wdata``)
      - 60 ± 15
-     - 58
+     - 50
      - 0
      - 4 (4)
-     - M2 M3 M4 M5 (M2 M3 M4 M5)
+     - M2 M3 M4 M5 (M2 M3 M5)
    * - ``axi_memory_request``
      - 30
      - memory request registers in ``u_regs`` (``mem_req``, ``mem_write``, ``mem_wdata``, ``request_address``)
      - ``u_engine`` memory access
      - 280 ± 70
-     - 279
+     - 267
      - 0
-     - 5 (5)
-     - M2 M3 M4 M5 M6 M7 (M4 M5 M6)
+     - 5 (6)
+     - M2 M3 M4 M5 M6 M7 (M2 M4 M5 M6)
    * - ``axi_memory_response``
      - 34
      - ``u_engine`` memory access (``mem_ack``, ``mem_rdata``, ``mem_resp``)
      - ``u_regs`` read data and response
      - 195 ± 49
-     - 193
+     - 194
      - 0
      - 3 (3)
-     - M2 M4 M5 M6 M7 (M2 M4 M6)
+     - M2 M4 M5 M6 M7 (M2 M4 M5 M6)
    * - ``accumulator0_ring_x``
      - 560
      - ``u_accumulator0`` x ring word
      - next word of the ring
-     - 70 ± 18
-     - 66
+     - 40 ± 10
+     - 41
      - 0
      - 3 (3)
      - M2 M3 M4 M6 (M2 M3 M4)
@@ -497,34 +500,34 @@ spread them past 60 um.
      - ``u_accumulator1`` pair register
      - supply and envelope index digit registers
      - 90 ± 22
-     - 85
+     - 77
      - 0
-     - 2 (2)
-     - M2 M3 M4 M6 (M3 M4 M6)
+     - 2 (1)
+     - M2 M3 M4 M6 (M2 M4)
    * - ``accumulator1_w``
      - 24
      - ``u_accumulator1`` total register
      - w operand register (``w_q``)
-     - 55 ± 14
-     - 50
+     - 30 ± 10
+     - 32
      - 0
-     - 2 (2)
-     - M2 M3 M4 (M2 M3 M4)
+     - 2 (3)
+     - M2 M3 M4 M5 (M2 M3 M4 M5)
    * - ``accumulator1_v_q``
      - 25
      - ``u_accumulator1`` total register
      - vQ operand register (``v_q_q``)
      - 50 ± 12
-     - 49
+     - 39
      - 0
-     - 2 (2)
+     - 2 (3)
      - M2 M3 M4 (M2 M3 M4)
    * - ``points_d3``
      - 30
      - ``u_points`` d register
      - ``u_points`` d3 register
-     - 85 ± 21
-     - 83
+     - 45 ± 11
+     - 44
      - 0
      - 3 (3)
      - M2 M3 M4 (M2 M3 M4)
@@ -532,11 +535,11 @@ spread them past 60 um.
      - 2
      - ``u_points`` N register sign bits, both parts
      - ``u_points`` write data sign bits
-     - 85 ± 21
-     - 82
+     - 30 ± 10
+     - 30
      - 0
-     - 2 (2)
-     - M3 M4 (M3 M4)
+     - 2 (1)
+     - M2 M3 M4 (M2 M3 M4)
 
 The input samples of both chains, chain 1's observation input, chain 0's
 supply target, chain 1's settings and chain 1's table write lane stay within

@@ -378,15 +378,33 @@ run is the ``.rst`` file of its name.
        19/20 (the survivor proved equivalent outside the command); coverage
        100%/99.87% (top)
    * - ``layout-14``
-     - both levels rebuilt for the AXI slave's change; the top into the
-       route of its repair stage
-     - top +0.014 (flow, global route); -11.7 after the clock changes on
-       the routed top
-     -
-     - top +10.0 (flow, global route)
+     - both levels rebuilt for the AXI slave's change; the top to GDS
+     - top +5.0 after the repair stage and swap
      - 0
-     - top 0 after detailed route; 3 in the repair stage's route when
-       recorded
-     - top 71,359 cells at synthesis, 492.4 mm after detailed route
-     - the partition repeats ``layout-13``; the top's registers 36 ps later
-       at the tree stage and the partition pin at 162.0 ps; not finished
+     - top -22.1 at FF after the repair stage (64 endpoints)
+     - 0
+     - top 0 after detailed route and after the repair stage's route of
+       every net (7 passes)
+     - top 71,359 cells at synthesis, 494.7 mm and 818,911 vias after the
+       repair stage
+     - the partition repeats ``layout-13``; the top's tree padded to a far
+       branch (traced); the last repair (``make top-repair``) stopped on
+       DRT-1231 and then for memory
+   * - ``signoff-11``
+     - ``signoff run`` on the partition of ``layout-14``
+     - +0.3 (SS, func)
+     - 0
+     - +12.5 (FF)
+     -
+     - pass
+     - 45,675 cells without buffers and ties
+     - SIGNOFF PASS, 27 checks; every figure as in ``signoff-10``
+   * - ``signoff-12``
+     - ``signoff run`` on the top of ``layout-14``
+     - +5.0 (SS, func)
+     - 0
+     - -22.1 (FF, func); -34.9 (FF, shift)
+     -
+     - 2 markers (V1.S.2)
+     - 65,656 cells without buffers and ties
+     - SIGNOFF OPEN: size, slack, electrical, drc

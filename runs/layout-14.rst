@@ -44,7 +44,7 @@ The top
      - no overflow, 635.6 mm; setup +0.004 ps, hold +10.0 ps
      - no overflow, 622.5 mm; setup +0.014 ps, hold +10.0 ps
    * - detailed route
-     - not finished in the session
+     - not finished
      - 492.4 mm, 797,897 vias, 23,714 violations after the first pass and 0
        after the sixth, 1 h 17 min
 
@@ -82,15 +82,126 @@ script's 312 ps cap. The fast round then inserted 2,688 hold buffers
 against the moved branches.
 
 The repair stage then placed both rounds' repairs and routed every net of
-the top again from its guides. That route had 25,116 violations after the
-first pass, 4,135 after the second and 3 after the fifth (494.7 mm, 818,892
-vias), and was still working on those 3 when this record was written, at
-about 10 minutes a pass.
+the top again from its guides (70,290 nets). The first run of the stage was cut
+off during that route, and the stage ran again from its start with the same
+figures up to it. The route had 25,116 violations
+after its first pass, 4,135, 3,134, 180 and 20 after the next four, 3 after
+the fifth and sixth, and 0 after the seventh (494.7 mm, 818,911 vias),
+1 h 46 min. The 3 were shorts and a spacing error on M3 and M4 between
+gated clock nets of ``u_engine/u_solver/u_store`` and their neighbours. The
+threshold swap then changed 31 cells. The whole stage took 2 h 9 min.
+
+The stage's own figures after the swap, one corner a session::
+
+    After repair, slow: setup worst slack 5.0 ps TNS 0.0 ps, hold worst slack 16.2 ps TNS 0.0 ps
+    After repair: pins over the slew limit 4, over the capacitance limit 0
+    After repair, fast: setup worst slack 262.2 ps TNS 0.0 ps, hold worst slack -22.1 ps TNS -505.0 ps
+    After repair: endpoints failing setup 0, hold 64
+
+The fast round had mended hold before the route of every net, on placement
+estimates for the nets that it and the clock script changed. After the
+route, 64 engine control paths (``u_engine/u_control``) missed hold again.
+The 4 pins over the slew limit are loads of one net in ``u_engine/u_solver``
+(``net15582``, a BUFx16f driving 80 pins over 98 um of wire), whose driver
+the stage had sized up once before the route.
+
+A last repair on the result
+---------------------------
+
+``make top-repair`` (``flow/top_repair.mk``) runs the repair script once
+more on the routed result, in the ORFS variant ``repair``: a round at SS that
+sizes the drivers of nets over the slew limit (``flow/top/slew_eco.tcl``),
+then hold at FF, each with an incremental route and no clock changes. Its
+first try stopped in the script's ``repair_design``::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+The sizing therefore runs in the hook for a round's own changes. The second
+try sized the driver of ``net15582`` to a stronger buffer on the extracted
+wires (4 pins over at SS before, 0 after), and the incremental route of its
+2 nets stopped as every incremental route of the top has::
+
+    [ERROR DRT-1231] Pin u_engine/u_solver/g_coef\[1\].pair\[18\]$_DFF_P_/SE does not have access point
+
+The script removed the wire of that pin's net (the solver's scan enable, 102
+pins) and routed again. That try stood at 456 violations at 70% of its first
+pass when the kernel stopped it for memory (28 GB, beside the top's sign-off
+run of ``signoff-12``). No further try was made, so
+nothing reads this stage's result and ``make signoff`` leaves it out.
+
+The top's clock tree
+--------------------
+
+The tree stage of ``layout-14`` was traced on ``cts.odb`` and by running the
+stage's own commands again in memory on the placed database, which gave the
+stage's lines exactly. The branch splits are not the cause of the later top
+registers: without them the balance reads 337 ps, against 330 ps with them.
+The cause is the tree builder's balancing. Its output held 66 delay buffers,
+which pad every branch up to the slowest. The slowest was the point unit's
+clock gates (1,192 registers at x 191 to 247 um), which the builder hung on
+the west branch at x 112.5 um and reached through a wire buffer running
+120 um back east. The padded branches then overshoot that target: registers
+behind 1, 2, 3, 4 and 8 delay buffers averaged 320, 334, 344, 339 and 354 ps
+at the builder's output, against 319 ps for the unpadded ones. The latest
+top registers (the odd columns of ``u_store``, about 375 ps) sit behind 11
+buffers and the gate, 4 of them delay buffers.
+
+In the same in-memory trial, ``-clustering_unbalance_ratio 0.65`` in
+``CTS_ARGS`` (the builder's default is 0.6) hung the point unit's gates on
+the east branch, and the balance read 309 ps with no delay buffer ahead of
+the trunk. The partition's pin came to 141.6 ps against 172.0 ps at the tree
+stage, with 51 delay buffers against 66 and the worst register clock edge
+unchanged at 51.2 ps. Ratios of 0.62, 0.68, 0.70 and 0.80 gave 330, 316,
+316 and 322 ps, so the setting suits this placement and is not a robust
+fix. It has not been through the flow.
+
+Hand-off
+--------
+
+``make handoff`` ran on the top's final database (the repair stage's
+result) and the partition's. The views of each mode and corner were written
+in sessions of their own, with the AXI arcs of ``flow/top/axi_arcs.tcl``::
+
+    AXI arcs: s_axi_aclk rises 337.0 ps after core_clk at the least load
+    AXI arcs: 180 timing groups on 115 pins of .../etdfe_top_func_slow.lib
+    handoff check: pass, 2 modules defined, 908 kit cells and macros, 1122 input pins with setup and hold in 6 Liberty files
+
+``s_axi_aclk`` follows ``core_clk`` by 337.0, 248.8 and 199.5 ps at SS, TT
+and FF in func, and by 402.1, 319.5 and 275.7 ps in shift, at the least
+load of the table. ``make handoff-timing`` then read each functional view
+as one cell of a chip-level netlist, under the integration notes'
+constraints and the 800 ps budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - inputs, setup
+     - inputs, hold
+     - outputs, setup
+     - outputs, hold
+   * - SS
+     - +645.1 ps
+     - +31.9 ps (``s_axi_awaddr[7]``)
+     - +999.4 ps
+     - +100.4 ps
+   * - TT
+     - +826.3 ps
+     - +20.8 ps (``s_axi_wdata[10]``)
+     - +1062.8 ps
+     - +65.5 ps
+   * - FF
+     - +924.0 ps
+     - +8.9 ps (``s_axi_wdata[10]``)
+     - +1098.3 ps
+     - +45.1 ps
+
+The views carry no clock uncertainty, so the hold figures are 10 ps more
+generous than sign-off's. ``make handoff-cases`` failed each of its four
+bad inputs for the reason named.
 
 What did not run
 ----------------
 
-The top's repair stage did not end in the session, so its threshold swap,
-the final stage, the picture, ``make handoff`` and every sign-off of the
-top on this RTL are still to come. The top's figures in the README stay
-those of ``layout-12`` and ``signoff-9``, which are of the previous RTL.
+The top was not laid out again with the tree setting above or with a
+working last repair, so its hold and slew misses stand in ``signoff-12``.

@@ -12,7 +12,7 @@ with its ten SRAM macros, hardened once and placed twice, and `etdfe_top`.
 
 ![etdfe_top after routing](doc/images/etdfe_top_final.png)
 
-*The die after routing (run `layout-12`), 338.04 x 169.02 um, cells only:
+*The die after routing (run `layout-14`), 338.04 x 169.02 um, cells only:
 `u_chain0` north and `u_chain1` south (mirrored), each with its SRAM row
 along the spine and its I/Q delay memory in the west third, the engine in
 the spine and the register file and clock root in the east column. Made by
@@ -24,21 +24,18 @@ both levels.*
 partition `etdfe_chain` is signed off: its build by `make` in run
 `layout-8` gave SIGNOFF PASS in one whole sign-off run (`signoff-7`, 27
 checks), and its rebuilds from an empty build folder (`layout-13`,
-`layout-14`) gave the same figures, with SIGNOFF PASS again in `signoff-10`.
-The top, built on that partition in `layout-12`, gave SIGNOFF OPEN
-(`signoff-9`): 26 checks pass and three stay open. It is three times its
-planned size, three engine registers miss hold at FF by up to 9.3 ps, and
-seven clock pins see up to 62.2 ps at TT against 60. The project's flat
-insertion check also fails (369.2 ps against 350). Every miss stands in
-`signoff/pending` with its figure and cause.
+`layout-14`) gave the same figures, with SIGNOFF PASS again in `signoff-10`
+and `signoff-11`.
 
-Since `signoff-9` the top's RTL has changed once, after the freeze, for two
-failing tests (`runs/verify-2.rst`): the AXI slave acts only on a complete
-handshake, and the AXI clock divider is held only once the register file
-has taken the reset. The top's figures in the table below are those of the
-previous RTL. Its rebuild with the change (`layout-14`) had reached the
-repair stage after routing when this was written, and has not been signed
-off.
+The top's RTL changed once after the freeze, for two failing tests
+(`runs/verify-2.rst`): the AXI slave acts only on a complete handshake, and
+the AXI clock divider is held only once the register file has taken the
+reset. The top built with it in `layout-14` gave SIGNOFF OPEN
+(`signoff-12`). It is three times its planned size, hold misses by up to
+22.1 ps in func and 34.9 ps in shift at FF, one net in the engine's solver
+gives its loads up to 340 ps of slew against 320, and the DRC deck finds two
+via spacing markers. The project's flat insertion check also fails. Every
+miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -51,26 +48,27 @@ off.
 | refit after both captures | 256 + 2048 / LANES cycles | 2284 against 2304 (LANES = 1) | `verify-1`, bench `test=refit` |
 | RTL coverage, lines and branches | at least 90% | top 100% and 99.9%, partition 100% and 100% | `verify-1` |
 | partition cells at synthesis | plan 21,000, limit 63,000 | 45,685 | `layout-6`, `layout-8` |
-| top cells | plan 8,000, limit 24,000 | **71,426 at synthesis, 65,715 in the final netlist without buffers and ties (over)** | `signoff-9` |
+| top cells | plan 8,000, limit 24,000 | **71,359 at synthesis, 65,656 in the final netlist without buffers and ties (over)** | `layout-14`, `signoff-12` |
 | die outline | about 2:1 at 53% | 338.04 x 169.02 um, 53.05% | `layout-1` |
 | partition setup at SS, func | met | +0.3 ps, at the output `out_q[1]` | `signoff-7`, `signoff-10` |
 | partition hold at FF | met | +12.5 ps | `signoff-7`, `signoff-10` |
 | partition slew, capacitance | within Liberty's limits | pass, 0 pins over; clock slew 56.1 ps at TT against 60 | `signoff-7`, `signoff-10` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff-7`, `signoff-10` |
-| top clock slew at TT | at most 60 ps | **62.2 ps at `u_regs/events_clear[1]`, 7 pins over** (83.7 ps at the divider's register in `signoff-8`) | `signoff-9` |
-| port-register skew, top | 50 ps (core_clk), 100 ps (axi_clk) | pass; 67.8 ps at the AXI group | `signoff-9` |
-| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN, 26 checks pass; open: size, slack, clocks** | `signoff-9` |
-| top setup at SS, func | met | +5.1 ps | `signoff-9` |
-| top hold, func and shift | met | **-9.3 ps at FF, 3 endpoints in `u_engine/u_control` (flat: the same)**; +28.2 ps at SS | `signoff-9`, `make flat-timing` |
-| clock insertion delay | 350 ps, 420 ps through the divider | **core_clk up to 369.2 ps at SS, 1,548 pins over 350 ps** (partition registers up to 369.2 ps, top registers up to 360.7 ps); axi_clk up to 386.0 ps and `s_axi_aclk` at 368.6 ps | `signoff-9`, `make clock-insertion` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff-7`, `signoff-10`, `signoff-11` |
+| top clock slew at TT | at most 60 ps | 48.5 ps, 0 pins over (62.2 ps in `signoff-9`) | `signoff-12` |
+| port-register skew, top | 50 ps (core_clk), 100 ps (axi_clk) | pass; 27.2 ps (core_clk), 63.5 ps (AXI group) | `signoff-12` |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN; open: size, slack, electrical, drc** | `signoff-12` |
+| top setup at SS, func | met | +5.0 ps | `signoff-12` |
+| top hold, func and shift | met | **func -22.1 ps at FF (64 endpoints in `u_engine/u_control`) and -4.1 ps at TT; shift -34.9 ps at FF, -25.2 ps at TT and -7.5 ps at SS from `scan_in[31]`** | `signoff-12` |
+| top slew | within Liberty's limits | **one net in `u_engine/u_solver`, its loads up to 320.6 ps at SS, 323.3 ps at TT and 340.4 ps at FF against 320** | `signoff-12` |
+| clock insertion delay | 350 ps, 420 ps through the divider | **core_clk up to 402.4 ps at SS, 6,627 pins over 350 ps** (latest in `u_engine/u_solver/u_store`; partition SRAM clocks up to 359.0 ps); axi_clk up to 376.0 ps and `s_axi_aclk` at 362.0 ps | `signoff-12`, `make clock-insertion` |
 | port-register skew, partition | at most 50 ps | 26.8 ps | `signoff-7`, `signoff-10` |
-| SLVT share of cells | at most 32% | partition 0.78%, top 2.50%, die 1.52% | `layout-12`, `make utilization` |
+| SLVT share of cells | at most 32% | partition 0.78%, top 3.08%, die 1.79% | `layout-14`, `make utilization` |
 | static IR drop, partition | 0.5% (of the 3%) | 0.466% | `signoff-7`, `signoff-10` |
-| static IR drop, top | 2.5% | 1.29% | `signoff-9` |
+| static IR drop, top | 2.5% | 1.29% | `signoff-12` |
 | DRC, LVS, antennas, partition | clean | pass (LVS by trace; the kit has no antenna rules) | `signoff-7` |
-| DRC, LVS, top | clean | pass (LVS by trace) | `signoff-9` |
-| power, sustained workload | | 135.7 mW | `signoff-9` |
-| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658 (`layout-8`); top 15 x 653 or 654 and 1 x 425 (`layout-3`); all 32 chains at the top's ports shift in the final netlists (`layout-11`) | `layout-8`, `layout-3`, `layout-11` |
+| DRC, LVS, top | clean | **DRC: 2 markers of V1.S.2 in the windows the deck ran**; LVS pass (by trace) | `signoff-12` |
+| power, sustained workload | | 135.9 mW | `signoff-12` |
+| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658 (`layout-8`); top 15 x 653 or 654 and 1 x 425 (`layout-3`); all 32 chains at the top's ports shift in the final netlists (`layout-14`) | `layout-8`, `layout-3`, `layout-14` |
 
 ## Repository
 
@@ -137,10 +135,15 @@ builder's late delay buffers, leaves and clock gates are taken out or moved
 to earlier branches. It places both rounds' repairs first and then routes every net
 of the top once from its guides, since its incremental route stops on
 DRT-1231, and ends with a threshold swap that changes no wire.
+`make top-repair` runs the repair script once more on the top's routed
+result (`flow/top_repair.mk`). It has not yet run to its end
+(`runs/layout-14.rst`), so nothing reads its result.
 `make handoff` writes the hand-off views into `build/handoff/` (the top's
 and the partition's netlists and SPEF, Liberty for each mode and corner
-written under the sign-off constraints) and checks them, and
-`make top-power-sources` the bump feed points for the top's drop analysis.
+written under the sign-off constraints, with the AXI arcs measured by
+`flow/top/axi_arcs.tcl`) and checks them, `make handoff-timing` times the
+AXI ports from the functional views as the chip level reads them, and
+`make top-power-sources` writes the bump feed points for the top's drop analysis.
 `make cases` regenerates the test cases.
 
 ## RTL freeze
@@ -151,41 +154,34 @@ review or a failing test. The die outline is fixed with it at
 
 ## Open items
 
-- The top level is three times its size limit (65,715 cells in its final
+- The top level is three times its size limit (65,656 cells in its final
   netlist against 24,000; plan 8,000). The engine's float solver, point
   pass and sums take about 65,000 cells. Cutting it is an architecture
   change of the engine and goes through the design review first.
-- The top's clock tree is changed on its routed database in the repair
-  stage (`layout-12`). The top's latest register went from 399.6 to
-  360.7 ps and the divider's slow edge is gone, but the port's net, routed
-  again, put the partitions' registers 17 ps later (369.2 ps against 350),
-  three engine control registers miss hold at FF by up to 9.3 ps, and two
-  wide leaves give seven clock pins up to 62.2 ps at TT. The scripts now
-  put a root buffer at the port and the divider's buffer in at the tree
-  stage, split leaves over 52 ps at SS in the repair stage, estimate the
-  changed clock nets on M5 and hold the fast round to a 15 ps margin
-  (`layout-13`). In `layout-14` the tree stage split more branches and put
-  the top's registers 36 ps later on average, the balance script delayed
-  the trunk to match, and the partitions' clock pin came to 162.0 ps on the
-  routed database, so the flat insertion delay will be further over 350 ps.
-  The cause was not traced. The insertion delay needs a faster trunk or a
-  shallower tree inside the partition, and neither has been tried.
-- The top's incremental detailed route after a repair stops on DRT-1231
-  (a pin without access point) on pins that the repair did not touch, in
-  `layout-7`, `layout-9`, `layout-10` and `layout-11`. The repair stage
-  therefore routes every net again (1 h 41 min), which moved setup by
-  17 ps, and the threshold swap recovered it. The router's cause was not
-  traced.
+- The top's repair stage mends hold in a round at FF and then routes every
+  net again, since the top's incremental detailed route stops on DRT-1231
+  (a pin without access point) on pins that the repair did not touch
+  (`layout-7` to `layout-11`, and again in `layout-14`). That route moves
+  the repaired paths, and in `layout-14` it left hold misses in func and
+  shift, one net over the slew limit and two DRC markers (`signoff-12`). `make top-repair` repairs the routed
+  result once more with incremental routes. Its first run stopped on
+  DRT-1231 and its retry was stopped by the kernel for memory, so it has not
+  run to its end, and no other mend has been tried. The router's cause of
+  DRT-1231 was not traced.
+- Clock insertion delay. In `layout-14` the tree builder padded every
+  branch of the top's tree to its slowest one, the point unit's clock gates,
+  which it had hung on a far branch behind a 120 um wire buffer. The top's
+  registers came 36 ps later than in `layout-13`, the balance script
+  delayed the trunk to match, and the partitions' registers are later still
+  (`make clock-insertion`). A trial of the tree stage with the builder's
+  `-clustering_unbalance_ratio` at 0.65 instead of 0.6 put the point unit's
+  gates on the near branch and the top's registers at 309 ps, with the
+  partition pin 30 ps earlier (`runs/layout-14.rst`). Nearby ratios gave
+  316 to 330 ps, so the setting is not robust, and it has not been through
+  the flow.
 - The partition meets setup at SS by 0.3 ps, at the output `out_q[1]`
   (`signoff-7`). The buffer swap skips paths to ports, because OpenSTA
   crashes on their points.
-- The functional timing views of the top carry no arcs at the AXI ports,
-  because OpenSTA's `write_timing_model` relates arcs only to clocks
-  defined on ports and `axi_clk` is generated inside the block. The
-  hand-off check rejects them, so `make handoff` fails until this is
-  solved. Seen on a small netlist and on the top's placed database of
-  `layout-14` with placement estimates; `make handoff` has not run on a
-  routed top.
 - The bench's cancel sweep passes with a cancel window of 6 cycles instead
   of 4 (`runs/verify-2.rst`).
 - `signoff/pending` lists every check that fails, with its figure or cause.
