@@ -285,7 +285,8 @@ capturing, so ``mem_rd_data`` is never shared between a read and a pair.
        after edge N + 1; ``mem_swap_done`` is high for the cycle after edge
        N + 39; the request is ignored from N + 1 to N + 39
    * - ``mem_cap_start`` driven after edge E
-     - the first output considered is the one driven after edge E + 1
+     - the first observation considered is the one taken at edge E + 2, with
+       the output driven after edge E + 1 - LOOP_DELAY as its reference
    * - observation taken at edge t and recorded
      - ``mem_cap_valid`` with the pair after edge t + 3
    * - ``mem_cap_stop`` driven after edge S
@@ -468,8 +469,9 @@ a read-only register is ignored and answers OKAY.
 
 Command timing is counted in core edges after the handshake edge H of the
 CONTROL write (the ``s_axi_aclk`` rising edge with VALID and READY high,
-which is also a core edge). A capture command first considers the output
-driven after core edge H + 21, and the capture then starts at the first valid
+which is also a core edge). A capture command first considers the observation
+taken at core edge H + 22, whose delayed reference is the output driven after
+core edge H + 21 - LOOP_DELAY, and the capture then starts at the first valid
 slot-marked reference from there on. It is later while the chain's sums are
 busy, as they are for a short time after a core reset and while an earlier
 capture without a fit is still being accumulated, or while an AXI memory

@@ -657,9 +657,6 @@ from the first full pass to layout: the top's scan ports grew from 24 to 32
 bits, because 8 chains through the top's own 10,236 flops would have been
 over 800 flops long.
 
-Since the freeze the RTL has changed once, for two failing tests (run
-``verify-2``). ``axi_regs`` carried out a write whose handshake an AXI reset
-had cut off, and from some power-up states ``reset_ctrl`` held the divider
-before the registers on ``axi_clk`` had taken the reset. Both are cases L1
-and L2 of the design review.
+The RTL has changed once since the freeze, in ``axi_regs`` and
+``reset_ctrl`` (design review L1 and L2, run ``verify-2``).
 
