@@ -12,24 +12,24 @@ FLOW_HANDOFF_TIMING := $(FLOW_DIR)/../scripts/handoff_timing.tcl
 FLOW_KIT_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef)
 
 .PHONY: handoff handoff-timing handoff-cases
-handoff: $(FLOW_TOP_BUILD)/final.odb $(FLOW_CHAIN_BUILD)/final.odb
+handoff: $(FLOW_TOP_BUILD)/repaired.odb $(FLOW_CHAIN_BUILD)/final.odb
 	$(foreach mode,$(FLOW_HANDOFF_MODES),$(foreach corner,$(FLOW_HANDOFF_CORNERS), \
-	  $(call flow_orfs,top,run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
+	  $(call flow_orfs,top,run FLOW_VARIANT=repair RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(mode)_$(corner) HANDOFF_MODE=$(mode) CORNERS=$(corner) \
 	  VIEWS_ARCS_TCL=$(FLOW_DIR)/top/axi_arcs.tcl) &&)) true
-	$(foreach mode,$(FLOW_HANDOFF_MODES),$(call flow_orfs,top,run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_mode_sdc.tcl \
+	$(foreach mode,$(FLOW_HANDOFF_MODES),$(call flow_orfs,top,run FLOW_VARIANT=repair RUN_SCRIPT=$(FLOW_DIR)/scripts/write_mode_sdc.tcl \
 	  RUN_LOG_NAME_STEM=sdc_$(mode) HANDOFF_MODE=$(mode) CORNERS=slow) &&) true
 	rm -rf $(FLOW_HANDOFF)
 	mkdir -p $(FLOW_HANDOFF)
-	cp $(FLOW_TOP_RESULTS)/6_final.gds $(FLOW_HANDOFF)/etdfe_top.gds
-	cp $(FLOW_TOP_RESULTS)/6_final.v $(FLOW_HANDOFF)/etdfe_top.v
-	cp $(FLOW_TOP_RESULTS)/6_final.spef $(FLOW_HANDOFF)/etdfe_top.spef
+	cp $(FLOW_TOP_REPAIR_RESULTS)/6_final.gds $(FLOW_HANDOFF)/etdfe_top.gds
+	cp $(FLOW_TOP_REPAIR_RESULTS)/6_final.v $(FLOW_HANDOFF)/etdfe_top.v
+	cp $(FLOW_TOP_REPAIR_RESULTS)/6_final.spef $(FLOW_HANDOFF)/etdfe_top.spef
 	cp $(FLOW_CHAIN_RESULTS)/6_final.v $(FLOW_HANDOFF)/etdfe_chain.v
 	cp $(FLOW_CHAIN_RESULTS)/6_final.spef $(FLOW_HANDOFF)/etdfe_chain.spef
-	cp $(FLOW_TOP_RESULTS)/etdfe_top.lef $(FLOW_HANDOFF)/
+	cp $(FLOW_TOP_REPAIR_RESULTS)/etdfe_top.lef $(FLOW_HANDOFF)/
 	cp $(foreach mode,$(FLOW_HANDOFF_MODES),$(foreach corner,$(FLOW_HANDOFF_CORNERS), \
-	  $(FLOW_TOP_RESULTS)/etdfe_top_$(mode)_$(corner).lib)) $(FLOW_HANDOFF)/
-	cp $(foreach mode,$(FLOW_HANDOFF_MODES),$(FLOW_TOP_RESULTS)/etdfe_top_$(mode).sdc) $(FLOW_HANDOFF)/
+	  $(FLOW_TOP_REPAIR_RESULTS)/etdfe_top_$(mode)_$(corner).lib)) $(FLOW_HANDOFF)/
+	cp $(foreach mode,$(FLOW_HANDOFF_MODES),$(FLOW_TOP_REPAIR_RESULTS)/etdfe_top_$(mode).sdc) $(FLOW_HANDOFF)/
 	cp $(FLOW_DIR)/../doc/bus_plan.rst $(FLOW_DIR)/../doc/integration.rst $(FLOW_HANDOFF)/
 	python3 $(FLOW_HANDOFF_CHECK) $(FLOW_HANDOFF) --lef $(FLOW_KIT_LEFS)
 

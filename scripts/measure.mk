@@ -6,7 +6,7 @@ OPENROAD ?= openroad
 
 MEASURE_TOP ?= build/signoff/etdfe_top
 MEASURE_CHAIN ?= build/signoff/etdfe_chain
-MEASURE_TOP_ODB ?= build/flow/top/final.odb
+MEASURE_TOP_ODB ?= build/flow/top/repaired.odb
 MEASURE_CHAIN_ODB ?= build/flow/chain/final.odb
 MEASURE_THREADS ?= 4
 MEASURE_CASES := $(MEASURE_DIR)/../tests/cases

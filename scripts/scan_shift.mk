@@ -3,7 +3,7 @@
 SCAN_SHIFT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SCAN_SHIFT_BUILD := $(SCAN_SHIFT_ROOT)/build/scanshift
 SCAN_SHIFT_CHAIN_NETLIST ?= $(SCAN_SHIFT_ROOT)/build/flow/chain/final.v
-SCAN_SHIFT_TOP_NETLIST ?= $(SCAN_SHIFT_ROOT)/build/flow/top/final.v
+SCAN_SHIFT_TOP_NETLIST ?= $(SCAN_SHIFT_ROOT)/build/flow/top/repaired.v
 scan_shift = python3 $(SCAN_SHIFT_ROOT)/scripts/scan_shift.py
 
 .PHONY: scan-shift-chain scan-shift-top scan-shift-bad

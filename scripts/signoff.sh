@@ -37,7 +37,7 @@ verdict() {
 
 # Layout of both levels
 step chain_layout make chain-final chain-views chain-check
-step top_layout   make top-final top-check
+step top_layout   make top-final top-repair top-check
 
 # The command, partition first
 step signoff_chain verdict signoff/etdfe_chain.toml

@@ -1,7 +1,7 @@
 """Utilization and SLVT share of etdfe_chain, etdfe_top and the die, from the levels' databases.
 
 Run under OpenROAD's Python:
-    openroad -python -no_splash -exit scripts/utilization.py --top build/flow/top/final.odb --chain build/flow/chain/final.odb
+    openroad -python -no_splash -exit scripts/utilization.py --top build/flow/top/repaired.odb --chain build/flow/chain/final.odb
 """
 
 import argparse
@@ -75,7 +75,7 @@ def share(slvt, cells):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument('--top', default='build/flow/top/final.odb')
+    parser.add_argument('--top', default='build/flow/top/repaired.odb')
     parser.add_argument('--chain', default='build/flow/chain/final.odb')
     parser.add_argument('--block', default='etdfe_chain')
     parser.add_argument('--copies', type=int, default=2, help='instances of the partition in the top')

@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/flow/top/synth.v"
-odb = "build/flow/top/final.odb"
-gds = "build/flow/top/final.gds"
+odb = "build/flow/top/repaired.odb"
+gds = "build/flow/top/repaired.gds"
 
 # Scan flops and chains are added by the flow after synthesis
 [[inserted]]
