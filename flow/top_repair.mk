@@ -12,8 +12,12 @@
 #   5. SS, shift: hold.
 # It then routes the changed nets once, with those at the two V1.S.2
 # markers of signoff-12 and the scan enable nets of the solver's coefficient
-# registers (flow/top/strip_wires.tcl). The clock nets that round 1 changes
-# are timed with placement estimates until that route.
+# registers (flow/top/strip_wires.tcl).
+#
+# The nets that round 1 changes in the tree are timed on placement estimates
+# until that route. One of them, a delay buffer's input net that now runs
+# 135 um to the engine control's branch, came out about 30 ps slower at FF
+# once routed, which moves that branch's registers after their repair.
 # Its database and final views are those of the ORFS variant "repair".
 
 FLOW_TOP_REPAIR_RESULTS := $(FLOW_BUILD)/top/orfs/results/asap7/etdfe_top/repair

@@ -93,13 +93,15 @@ proc strip_wires {input output} {
 }
 
 # Rounds, and routes where the list asks for one
+set strip [expr {[env_var_exists_and_non_empty REPAIR_STRIP_POINTS] ||
+                 [env_var_exists_and_non_empty REPAIR_STRIP_PINS]}]
 set database $input
 set number 0
 set routes 0
 foreach round $::env(REPAIR_ROUNDS) {
   if {$round eq "route"} {
     incr routes
-    if {$routes == 1} {
+    if {$routes == 1 && $strip} {
       strip_wires $database $objects/5_eco_stripped.odb
       set database $objects/5_eco_stripped.odb
     }
@@ -109,7 +111,7 @@ foreach round $::env(REPAIR_ROUNDS) {
   }
   lassign $round corners repairs mode clock
   incr number
-  set what [expr {$clock eq "clock" ? "clock changes" : [join $repairs { and }]}]
+  set what [join [concat [expr {$clock eq "clock" ? [file tail $::env(ECO_CLOCK_TCL)] : ""}] $repairs] { and }]
   puts "Repair round $number: $what at $corners in $mode"
   set spef $objects/5_eco_${number}_before.spef
   step [lindex $::env(CORNERS) 0] func extract $database $spef
@@ -118,7 +120,7 @@ foreach round $::env(REPAIR_ROUNDS) {
   need $objects/5_eco_${number}_placed.odb
   set database $objects/5_eco_${number}_placed.odb
 }
-if {$routes == 0} {
+if {$routes == 0 && $strip} {
   strip_wires $database $objects/5_eco_stripped.odb
   set database $objects/5_eco_stripped.odb
 }

@@ -9,9 +9,14 @@
 # started over. The nets on the pins of REPAIR_STRIP_PINS (patterns of
 # instance/pin) lose their wires too, so that the route lays them from the
 # start.
-foreach name {REPAIR_STRIP_INPUT REPAIR_STRIP_OUTPUT REPAIR_STRIP_POINTS REPAIR_STRIP_PINS} {
+foreach name {REPAIR_STRIP_INPUT REPAIR_STRIP_OUTPUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
+  }
+}
+foreach name {REPAIR_STRIP_POINTS REPAIR_STRIP_PINS} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) ""
   }
 }
 read_db $::env(REPAIR_STRIP_INPUT)
@@ -79,10 +84,10 @@ foreach name $stripped {
     error "net $name has no guides to route it again"
   }
 }
-if {$near == 0} {
+if {$near == 0 && [llength $::env(REPAIR_STRIP_POINTS)] > 0} {
   error "no net has a V1 cut near the points $::env(REPAIR_STRIP_POINTS)"
 }
-if {[llength $stripped] == $near} {
+if {[llength $stripped] == $near && [llength $::env(REPAIR_STRIP_PINS)] > 0} {
   error "no net is on a pin of $::env(REPAIR_STRIP_PINS)"
 }
 puts "Wires removed near DRC markers: [join [lrange $stripped 0 [expr {$near - 1}]] {, }]"
