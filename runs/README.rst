@@ -408,3 +408,26 @@ run is the ``.rst`` file of its name.
      - 2 markers (V1.S.2)
      - 65,656 cells without buffers and ties
      - SIGNOFF OPEN: size, slack, electrical, drc
+   * - ``layout-15``
+     - the top's repair stage on the routed database of ``layout-14``
+       (``make top-repair``), to GDS
+     - +5.0 after the stage
+     - 0
+     - -17.5 at FF, func (21 endpoints); -20.2 at FF, shift (stage's own
+       figures)
+     - 0
+     - 0 after the incremental route (6 passes, one restart on DRT-1231)
+     - 641 other nets' wires changed by the route
+     - clock insertion 402.4 to 369.9 ps; hold misses left by a clock net
+       that the rounds timed on an estimate; a second pass stopped on
+       EST-0104
+   * - ``signoff-13``
+     - ``signoff run`` on the top of ``layout-15``
+     - +5.0 (SS, func)
+     - 0
+     - -17.5 (FF, func); -66.1 (FF, shift)
+     -
+     - 1 marker (V1.S.2)
+     - 65,656 cells without buffers and ties
+     - SIGNOFF OPEN: size, slack, drc (a first run gave FAIL, the V1.S.2
+       marker not being on the list)

@@ -12,12 +12,12 @@ with its ten SRAM macros, hardened once and placed twice, and `etdfe_top`.
 
 ![etdfe_top after routing](doc/images/etdfe_top_final.png)
 
-*The die after routing (run `layout-14`), 338.04 x 169.02 um, cells only:
+*The die after routing and the last repair (run `layout-15`), 338.04 x 169.02 um, cells only:
 `u_chain0` north and `u_chain1` south (mirrored), each with its SRAM row
 along the spine and its I/Q delay memory in the west third, the engine in
 the spine and the register file and clock root in the east column. Made by
-`make die-picture` (`scripts/die_picture.py`) from the flow's pictures of
-both levels.*
+`make die-picture-repaired` (`scripts/die_picture.py`) from the flow's
+pictures of both levels.*
 
 **Status: not signed off.** RTL freeze is declared, with the die outline of
 338.04 x 169.02 um (57,134 um2, derived in `doc/specification.rst`). The
@@ -30,12 +30,13 @@ and `signoff-11`.
 The top's RTL changed once after the freeze, for two failing tests
 (`runs/verify-2.rst`): the AXI slave acts only on a complete handshake, and
 the AXI clock divider is held only once the register file has taken the
-reset. The top built with it in `layout-14` gave SIGNOFF OPEN
-(`signoff-12`). It is three times its planned size, hold misses by up to
-22.1 ps in func and 34.9 ps in shift at FF, one net in the engine's solver
-gives its loads up to 340 ps of slew against 320, and the DRC deck finds two
-via spacing markers. The project's flat insertion check also fails. Every
-miss stands in `signoff/pending` with its figure and cause.
+reset. The top was built with it in `layout-14` and then repaired on its
+routed database in `layout-15` (`make top-repair`), which `make signoff`
+reads. It gave SIGNOFF OPEN (`signoff-13`). It is three times its
+planned size, hold misses in func at FF by 17.5 ps and in shift at every
+corner by up to 66.1 ps, the DRC deck finds one via spacing marker, and
+clock insertion reaches 369.9 ps against 350.
+Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -48,27 +49,27 @@ miss stands in `signoff/pending` with its figure and cause.
 | refit after both captures | 256 + 2048 / LANES cycles | 2284 against 2304 (LANES = 1) | `verify-1`, bench `test=refit` |
 | RTL coverage, lines and branches | at least 90% | top 100% and 99.9%, partition 100% and 100% | `verify-1` |
 | partition cells at synthesis | plan 21,000, limit 63,000 | 45,685 | `layout-6`, `layout-8` |
-| top cells | plan 8,000, limit 24,000 | **71,359 at synthesis, 65,656 in the final netlist without buffers and ties (over)** | `layout-14`, `signoff-12` |
+| top cells | plan 8,000, limit 24,000 | **71,359 at synthesis, 65,656 in the final netlist without buffers and ties (over)** | `layout-14`, `signoff-13` |
 | die outline | about 2:1 at 53% | 338.04 x 169.02 um, 53.05% | `layout-1` |
 | partition setup at SS, func | met | +0.3 ps, at the output `out_q[1]` | `signoff-7`, `signoff-10` |
 | partition hold at FF | met | +12.5 ps | `signoff-7`, `signoff-10` |
 | partition slew, capacitance | within Liberty's limits | pass, 0 pins over; clock slew 56.1 ps at TT against 60 | `signoff-7`, `signoff-10` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff-7`, `signoff-10`, `signoff-11` |
-| top clock slew at TT | at most 60 ps | 48.5 ps, 0 pins over (62.2 ps in `signoff-9`) | `signoff-12` |
-| port-register skew, top | 50 ps (core_clk), 100 ps (axi_clk) | pass; 27.2 ps (core_clk), 63.5 ps (AXI group) | `signoff-12` |
-| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN; open: size, slack, electrical, drc** | `signoff-12` |
-| top setup at SS, func | met | +5.0 ps | `signoff-12` |
-| top hold, func and shift | met | **func -22.1 ps at FF (64 endpoints in `u_engine/u_control`) and -4.1 ps at TT; shift -34.9 ps at FF, -25.2 ps at TT and -7.5 ps at SS from `scan_in[31]`** | `signoff-12` |
-| top slew | within Liberty's limits | **one net in `u_engine/u_solver`, its loads up to 320.6 ps at SS, 323.3 ps at TT and 340.4 ps at FF against 320** | `signoff-12` |
-| clock insertion delay | 350 ps, 420 ps through the divider | **core_clk up to 402.4 ps at SS, 6,627 pins over 350 ps** (latest in `u_engine/u_solver/u_store`; partition SRAM clocks up to 359.0 ps); axi_clk up to 376.0 ps and `s_axi_aclk` at 362.0 ps | `signoff-12`, `make clock-insertion` |
+| top clock slew at TT | at most 60 ps | 48.6 ps, 0 pins over | `signoff-13` |
+| port-register skew, top | 50 ps (core_clk), 100 ps (axi_clk) | pass; 19.9 ps (core_clk), 63.4 ps (AXI group) | `signoff-13`, `make clock-insertion` |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN; open: size, slack, drc** | `signoff-13` |
+| top setup at SS, func | met | +5.0 ps | `signoff-13` |
+| top hold, func and shift | met | **func -17.5 ps at FF (21 endpoints in `u_engine/u_control`), met at TT and SS; shift -66.1 ps at FF, -57.0 ps at TT and -36.9 ps at SS from `scan_in[31]` and at the register file's scan inputs** | `signoff-13` |
+| top slew | within Liberty's limits | pass, 0 pins over | `signoff-13` |
+| clock insertion delay | 350 ps, 420 ps through the divider | **core_clk up to 369.9 ps at SS, 754 pins over 350 ps** (latest in `u_engine/u_solver/u_store`; partition SRAM clocks up to 327.0 ps); axi_clk up to 376.7 ps and `s_axi_aclk` at 362.6 ps | `layout-15`, `make clock-insertion` |
 | port-register skew, partition | at most 50 ps | 26.8 ps | `signoff-7`, `signoff-10` |
-| SLVT share of cells | at most 32% | partition 0.78%, top 3.08%, die 1.79% | `layout-14`, `make utilization` |
+| SLVT share of cells | at most 32% | partition 0.78%, top 3.09%, die 1.80% | `layout-15`, `make utilization` |
 | static IR drop, partition | 0.5% (of the 3%) | 0.466% | `signoff-7`, `signoff-10` |
-| static IR drop, top | 2.5% | 1.29% | `signoff-12` |
+| static IR drop, top | 2.5% | 1.29% | `signoff-13` |
 | DRC, LVS, antennas, partition | clean | pass (LVS by trace; the kit has no antenna rules) | `signoff-7` |
-| DRC, LVS, top | clean | **DRC: 2 markers of V1.S.2 in the windows the deck ran**; LVS pass (by trace) | `signoff-12` |
-| power, sustained workload | | 135.9 mW | `signoff-12` |
-| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658 (`layout-8`); top 15 x 653 or 654 and 1 x 425 (`layout-3`); all 32 chains at the top's ports shift in the final netlists (`layout-14`) | `layout-8`, `layout-3`, `layout-14` |
+| DRC, LVS, top | clean | **DRC: 1 marker of V1.S.2 in the windows the deck ran**; LVS pass (by trace) | `signoff-13` |
+| power, sustained workload | | 135.9 mW | `signoff-13` |
+| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658 (`layout-8`); top 15 x 653 or 654 and 1 x 425 (`layout-3`); all 32 chains at the top's ports shift in the final netlists (`layout-15`) | `layout-8`, `layout-3`, `layout-15` |
 
 ## Repository
 
@@ -133,11 +134,14 @@ timed wrongly with both corners loaded. Its first round changes the top's
 clock tree on the routed database (`flow/top/clock_eco.tcl`): the tree
 builder's late delay buffers, leaves and clock gates are taken out or moved
 to earlier branches. It places both rounds' repairs first and then routes every net
-of the top once from its guides, since its incremental route stops on
-DRT-1231, and ends with a threshold swap that changes no wire.
-`make top-repair` runs the repair script once more on the top's routed
-result (`flow/top_repair.mk`). It has not yet run to its end
-(`runs/layout-14.rst`), so nothing reads its result.
+of the top once from its guides, and ends with a threshold swap that
+changes no wire. `make top-repair` (`flow/top_repair.mk`) then repairs that
+routed result in rounds of one corner and one mode each: the late clock
+branches taken in and the slew drivers sized at SS, setup and hold at SS,
+hold at FF in func, hold at FF and SS in shift. It routes the nets that the
+rounds changed once, incrementally, and its database
+(`build/flow/top/repaired.odb`) is the one that sign-off, the own checks
+and the hand-off read.
 `make handoff` writes the hand-off views into `build/handoff/` (the top's
 and the partition's netlists and SPEF, Liberty for each mode and corner
 written under the sign-off constraints, with the AXI arcs measured by
@@ -158,27 +162,26 @@ review or a failing test. The die outline is fixed with it at
   netlist against 24,000; plan 8,000). The engine's float solver, point
   pass and sums take about 65,000 cells. Cutting it is an architecture
   change of the engine and goes through the design review first.
-- The top's repair stage mends hold in a round at FF and then routes every
-  net again, since the top's incremental detailed route stops on DRT-1231
-  (a pin without access point) on pins that the repair did not touch
-  (`layout-7` to `layout-11`, and again in `layout-14`). That route moves
-  the repaired paths, and in `layout-14` it left hold misses in func and
-  shift, one net over the slew limit and two DRC markers (`signoff-12`). `make top-repair` repairs the routed
-  result once more with incremental routes. Its first run stopped on
-  DRT-1231 and its retry was stopped by the kernel for memory, so it has not
-  run to its end, and no other mend has been tried. The router's cause of
-  DRT-1231 was not traced.
-- Clock insertion delay. In `layout-14` the tree builder padded every
-  branch of the top's tree to its slowest one, the point unit's clock gates,
-  which it had hung on a far branch behind a 120 um wire buffer. The top's
-  registers came 36 ps later than in `layout-13`, the balance script
-  delayed the trunk to match, and the partitions' registers are later still
-  (`make clock-insertion`). A trial of the tree stage with the builder's
-  `-clustering_unbalance_ratio` at 0.65 instead of 0.6 put the point unit's
-  gates on the near branch and the top's registers at 309 ps, with the
-  partition pin 30 ps earlier (`runs/layout-14.rst`). Nearby ratios gave
-  316 to 330 ps, so the setting is not robust, and it has not been through
-  the flow.
+- Hold of the top (`layout-15`). In func 21 engine control endpoints miss
+  at FF by up to 17.5 ps. `make top-repair` took a delay buffer out whose
+  input net then runs 135 um to that branch, and its hold round timed the
+  net on a placement estimate about 30 ps faster than the routed wire. The
+  same net feeds the clock mux's test input, so in shift the register
+  file's clock comes later and its scan inputs miss hold by up to 66.1 ps at
+  FF and 36.9 ps at SS, which leaves its scan chain unusable. A second
+  repair pass on the routed result stopped in the resizer with EST-0104
+  every time it was tried. The next layout should keep delay buffers that
+  also repeat a long wire and route the clock changes before the hold
+  rounds (`runs/layout-15.rst`).
+- Clock insertion delay, 369.9 ps against 350 (754 register pins over, the
+  latest in `u_engine/u_solver/u_store`). The tree builder padded the top's
+  tree to a far branch, and the repair stage's clock pull took that padding
+  in only as far as its floor allowed (`runs/layout-14.rst`,
+  `runs/layout-15.rst`).
+- Each incremental route of the top runs whole-die passes of about 12
+  minutes and has stopped on DRT-1231 (a pin without access point) on pins
+  that no round touched; the stage removes those nets' wires and routes
+  again. The router's cause was not traced.
 - The partition meets setup at SS by 0.3 ps, at the output `out_q[1]`
   (`signoff-7`). The buffer swap skips paths to ports, because OpenSTA
   crashes on their points.
