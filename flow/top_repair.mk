@@ -1,39 +1,48 @@
 # Last repair of the top on its routed result
 #
-# The repair stage of the flow routes every net of the top again after its
-# rounds, so its hold repair works on parasitics that the route then
-# changes, and it never times the shift mode. This stage repairs the result
-# in rounds of one corner and one mode each (flow/top/repair_rounds.tcl):
+# The flow's repair stage routes every net again after its rounds, so this
+# stage repairs that result in rounds of one corner and one mode each
+# (flow/top/repair_rounds.tcl):
 #   1. SS, func: late clock branches taken in (flow/top/clock_pull.tcl) and
 #      drivers of nets over the slew limit sized up;
+#   then a route of the nets that round 1 changed;
 #   2. SS, func: setup and hold;
 #   3. FF, func: hold;
 #   4. FF, shift: hold;
-#   5. SS, shift: hold.
-# It then routes the changed nets once, with those at the two V1.S.2
-# markers of signoff-12 and the scan enable nets of the solver's coefficient
-# registers (flow/top/strip_wires.tcl).
+#   5. SS, shift: hold;
+#   then a route of the nets that rounds 2 to 5 changed.
 #
-# The nets that round 1 changes in the tree are timed on placement estimates
-# until that route. One of them, a delay buffer's input net that now runs
-# 135 um to the engine control's branch, came out about 30 ps slower at FF
-# once routed, which moves that branch's registers after their repair.
+# A delay buffer taken out of the tree leaves its loads on its input's net,
+# which can then run over 100 um and read about 30 ps faster at FF on its
+# placement estimate than routed. The route after round 1 lets every timing
+# round read the changed clock nets extracted.
+#
+# The first route also lays again the nets at the V1.S.2 markers of
+# REPAIR_STRIP_POINTS, which the router does not check, and the scan enable
+# nets of the solver's coefficient registers, on which the incremental route
+# stopped with DRT-1231 (flow/top/strip_wires.tcl).
+#
+# The rounds read flow/top/repair_sdc.tcl, which leaves scan_en free in
+# shift. Held at 1 it stops the clock at every clock gate in OpenSTA.
+#
 # Its database and final views are those of the ORFS variant "repair".
 
 FLOW_TOP_REPAIR_RESULTS := $(FLOW_BUILD)/top/orfs/results/asap7/etdfe_top/repair
 FLOW_TOP_REPAIR_FILES := $(FLOW_DIR)/top/repair_rounds.tcl $(FLOW_DIR)/top/clock_pull.tcl \
-  $(FLOW_DIR)/top/slew_eco.tcl $(FLOW_DIR)/top/strip_wires.tcl $(FLOW_DIR)/scripts/eco.tcl \
-  $(FLOW_DIR)/top_repair.mk
+  $(FLOW_DIR)/top/slew_eco.tcl $(FLOW_DIR)/top/strip_wires.tcl $(FLOW_DIR)/top/repair_sdc.tcl \
+  $(FLOW_DIR)/top/eco_sdc.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/top_repair.mk
 
 # The cap is the session's arrival at SS. Flat sign-off read the latest
-# register 7.8% later than this session on layout-14 (402.4 against 373.2
-# ps), so 335 ps here stands for about 361 ps there.
+# register 8.2% later than the routed result of layout-15 (369.9 against
+# 342.0 ps), and taking out the trunk's delay buffer after the pull put the
+# top's registers about 7 ps later, so 316 ps here stands for the 350 ps
+# limit.
 FLOW_TOP_REPAIR := FLOW_VARIANT=repair ECO_INPUT=$(FLOW_TOP_BUILD)/eco.odb \
   ECO_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl \
-  REPAIR_ROUNDS='{slow {} func clock} {slow {setup hold} func} {fast hold func} {fast hold shift} {slow hold shift}' \
-  ECO_CLOCK_TCL=$(FLOW_DIR)/top/clock_pull.tcl CLOCK_PULL_CAP=335 CLOCK_PULL_FLOOR=45 \
+  REPAIR_ROUNDS='{slow {} func clock} route {slow {setup hold} func} {fast hold func} {fast hold shift} {slow hold shift}' \
+  ECO_CLOCK_TCL=$(FLOW_DIR)/top/clock_pull.tcl ECO_SDC_TCL=$(FLOW_DIR)/top/repair_sdc.tcl CLOCK_PULL_CAP=316 CLOCK_PULL_FLOOR=45 \
   REPAIR_STRIP_SCRIPT=$(FLOW_DIR)/top/strip_wires.tcl REPAIR_STRIP_POINTS='318.55 79.01 89.81 97.37' \
-  REPAIR_STRIP_PINS='u_engine/u_solver/g_coef*/SE' \
+  REPAIR_STRIP_PINS='u_engine/u_solver/g_coef*/SE' REPAIR_STRIP_REACH=0.3 \
   HOLD_SLACK_MARGIN=15 ECO_CLOCK_WIRE_LAYER=M5 \
   ECO_SWAP_MODE=func ECO_SWAP_METHOD=repair ECO_SWAP_SETUP_MARGIN=5
 

@@ -158,3 +158,40 @@ on DRT-1231. Neither was tried again in this run.
 The stage's scripts were edited after the run without changing what they
 do for these settings (the wording of the round label, stripping made
 optional, the second pass taken out of ``flow/top_repair.mk``).
+
+Why the shift rounds missed the register file
+---------------------------------------------
+
+The shift rounds load the constraints in sign-off's shift mode, which holds
+``scan_en`` at 1. The clock gates of ``axi_regs`` (``u_capture_gate`` and
+the gates of ``chain_settings``) take ``scan_en`` on their test enable. A
+session of ``sta`` on the top's synthesized netlist at SS, with those
+constraints in shift, finds no clock at the registers behind them::
+
+    Endpoint: u_regs/request_address[10]$_SDFF_PN0_
+              (rising edge-triggered flip-flop)
+    Path Group: unconstrained
+
+and with ``unset_case_analysis [get_ports scan_en]`` added::
+
+    Endpoint: u_regs/request_address[10]$_SDFF_PN0_
+              (rising edge-triggered flip-flop clocked by core_clk)
+    Path Group: core_clk
+
+The same holds with propagated clocks and with clock gating checks on. So
+rounds 4 and 5 reported no hold violation on paths that sign-off times and
+fails. Why sign-off's own session clocks these registers was not traced.
+
+The stage was changed after this run, and has not run since:
+
+- The rounds source ``flow/top/repair_sdc.tcl``, which leaves ``scan_en``
+  free in shift, so that the shift rounds time both inputs of every
+  register.
+- A route of the nets that round 1 changed follows that round, so that
+  rounds 2 to 5 read the moved clock nets extracted.
+- The clock pull passes over a register that has no delay buffer left to
+  take out and goes on with the next, where it stopped before, and its
+  cap is 316 ps, derived in ``flow/top_repair.mk`` from this run's 342.0
+  ps in the stage against 369.9 ps in flat sign-off.
+- The nets with an M2 vertex within 0.3 um of a V1.S.2 marker lose their
+  wires ahead of the first route too.

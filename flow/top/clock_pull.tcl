@@ -120,43 +120,46 @@ proc pull_below {net} {
   return $pins
 }
 
+# Registers over the cap are tried latest first. One with no delay buffer
+# left to take out is passed over, so that a late branch that the floor
+# holds back does not stop the pull of the others.
 set taken 0
 set refused {}
+set passed {}
 while {$taken < 50} {
   set arrivals [pull_registers]
   set values [dict values $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set latest ""
-  set latest_time 0
+  set over {}
   dict for {pin time} $arrivals {
-    if {$time > $latest_time} {
-      set latest $pin
-      set latest_time $time
+    if {$time > $pull_cap && ![dict exists $passed $pin]} {
+      lappend over [list $pin $time]
     }
   }
-  if {$latest_time <= $pull_cap} break
 
   set candidate ""
-  foreach inst [pull_path [string map {[ \\[ ] \\]} $latest]] {
-    if {![string match *delaybuf* [$inst getName]] || [dict exists $refused [$inst getName]]} continue
-    set delay [expr {[pull_arrival [$inst findITerm Y]] - [pull_arrival [$inst findITerm A]]}]
-    set earliest $latest_time
-    foreach pin [pull_below [[$inst findITerm Y] getNet]] {
-      if {[dict exists $arrivals $pin]} {
-        set earliest [expr {min($earliest, [dict get $arrivals $pin])}]
+  foreach entry [lsort -real -decreasing -index 1 $over] {
+    lassign $entry latest latest_time
+    foreach inst [pull_path [string map {[ \\[ ] \\]} $latest]] {
+      if {![string match *delaybuf* [$inst getName]] || [dict exists $refused [$inst getName]]} continue
+      set delay [expr {[pull_arrival [$inst findITerm Y]] - [pull_arrival [$inst findITerm A]]}]
+      set earliest $latest_time
+      foreach pin [pull_below [[$inst findITerm Y] getNet]] {
+        if {[dict exists $arrivals $pin]} {
+          set earliest [expr {min($earliest, [dict get $arrivals $pin])}]
+        }
       }
+      if {$earliest - $delay < $mean - $pull_floor} {
+        dict set refused [$inst getName] 1
+        continue
+      }
+      set candidate $inst
+      break
     }
-    if {$earliest - $delay < $mean - $pull_floor} {
-      dict set refused [$inst getName] 1
-      continue
-    }
-    set candidate $inst
-    break
+    if {$candidate ne ""} break
+    dict set passed $latest 1
   }
-  if {$candidate eq ""} {
-    puts [format "Clock pull: %s at %.1f ps has no delay buffer left to take out" $latest [expr {$latest_time * 1e12}]]
-    break
-  }
+  if {$candidate eq ""} break
   puts [format "Clock pull: %s taken out, %.1f ps, for %s at %.1f ps" [$candidate getName] \
     [expr {$delay * 1e12}] $latest [expr {$latest_time * 1e12}]]
   pull_bypass $candidate
@@ -165,6 +168,9 @@ while {$taken < 50} {
 pull_report "$taken delay buffers taken out of the top's tree"
 if {[dict size $refused] > 0} {
   puts "Clock pull: kept for the floor [lsort [dict keys $refused]]"
+}
+if {[dict size $passed] > 0} {
+  puts "Clock pull: [dict size $passed] registers over the cap with no delay buffer left to take out"
 }
 
 # Delay buffers ahead of the partitions' trunk

@@ -1,8 +1,10 @@
 # Wires removed ahead of an incremental route, which lays them again
 
-# The detailed router does not check the deck's V1.S.2 rule. The signal
-# nets with a V1 cut within 0.2 um of a marker of REPAIR_STRIP_POINTS
-# (x y pairs in um) lose their wires and keep their guides.
+# The detailed router does not check the deck's V1.S.2 rule, between a V1
+# cut and an M2 line end. The signal nets with a V1 cut or an M2 wire
+# vertex within REPAIR_STRIP_REACH (0.2 um unless set) of a marker of
+# REPAIR_STRIP_POINTS (x y pairs in um) lose their wires and keep their
+# guides.
 #
 # The incremental route of the top stopped with DRT-1231 on scan enable pins
 # of the solver's coefficient registers, which it had to route again, and
@@ -21,7 +23,7 @@ foreach name {REPAIR_STRIP_POINTS REPAIR_STRIP_PINS} {
 }
 read_db $::env(REPAIR_STRIP_INPUT)
 set block [ord::get_db_block]
-set reach [ord::microns_to_dbu 0.2]
+set reach [ord::microns_to_dbu [expr {[info exists ::env(REPAIR_STRIP_REACH)] ? $::env(REPAIR_STRIP_REACH) : 0.2}]]
 set points {}
 foreach {x y} $::env(REPAIR_STRIP_POINTS) {
   lappend points [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -42,6 +44,13 @@ foreach net [$block getNets] {
     if {$opcode == $odb::dbWireDecoder_END_DECODE} break
     if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
       lassign [$decoder getPoint] x y
+      if {[[$decoder getLayer] getName] eq "M2"} {
+        foreach {px py} $points {
+          if {abs($x - $px) <= $reach && abs($y - $py) <= $reach} {
+            set hit 1
+          }
+        }
+      }
       continue
     }
     if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
@@ -85,7 +94,7 @@ foreach name $stripped {
   }
 }
 if {$near == 0 && [llength $::env(REPAIR_STRIP_POINTS)] > 0} {
-  error "no net has a V1 cut near the points $::env(REPAIR_STRIP_POINTS)"
+  error "no net has a V1 cut or an M2 vertex near the points $::env(REPAIR_STRIP_POINTS)"
 }
 if {[llength $stripped] == $near && [llength $::env(REPAIR_STRIP_PINS)] > 0} {
   error "no net is on a pin of $::env(REPAIR_STRIP_PINS)"

@@ -36,7 +36,12 @@ reads. It gave SIGNOFF OPEN (`signoff-13`). It is three times its
 planned size, hold misses in func at FF by 17.5 ps and in shift at every
 corner by up to 66.1 ps, the DRC deck finds one via spacing marker, and
 clock insertion reaches 369.9 ps against 350.
-Every miss stands in `signoff/pending` with its figure and cause.
+Every miss stands in `signoff/pending` with its figure and cause. These
+figures come from the repair stage as it stood at commit `32afaa6`. The
+stage has since been changed for the causes found in them (a route of the
+clock changes ahead of the timing rounds, scan enable left free in the
+shift rounds, a lower cap for the clock pull), and the changed stage has
+not run yet.
 
 ## Targets and results
 
@@ -139,7 +144,8 @@ changes no wire. `make top-repair` (`flow/top_repair.mk`) then repairs that
 routed result in rounds of one corner and one mode each: the late clock
 branches taken in and the slew drivers sized at SS, setup and hold at SS,
 hold at FF in func, hold at FF and SS in shift. It routes the nets that the
-rounds changed once, incrementally, and its database
+first round changed before the others time them, and those of the later
+rounds at the end, both incrementally, and its database
 (`build/flow/top/repaired.odb`) is the one that sign-off, the own checks
 and the hand-off read.
 `make handoff` writes the hand-off views into `build/handoff/` (the top's
@@ -163,16 +169,18 @@ review or a failing test. The die outline is fixed with it at
   pass and sums take about 65,000 cells. Cutting it is an architecture
   change of the engine and goes through the design review first.
 - Hold of the top (`layout-15`). In func 21 engine control endpoints miss
-  at FF by up to 17.5 ps. `make top-repair` took a delay buffer out whose
-  input net then runs 135 um to that branch, and its hold round timed the
-  net on a placement estimate about 30 ps faster than the routed wire. The
-  same net feeds the clock mux's test input, so in shift the register
-  file's clock comes later and its scan inputs miss hold by up to 66.1 ps at
-  FF and 36.9 ps at SS, which leaves its scan chain unusable. A second
-  repair pass on the routed result stopped in the resizer with EST-0104
-  every time it was tried. The next layout should keep delay buffers that
-  also repeat a long wire and route the clock changes before the hold
-  rounds (`runs/layout-15.rst`).
+  at FF by up to 17.5 ps. The clock pull of `make top-repair` took a delay
+  buffer out whose input net then runs 135 um to that branch, and the hold
+  round timed the net on a placement estimate about 30 ps faster than the
+  routed wire. In shift the register file's scan and configuration inputs
+  miss by up to 66.1 ps at FF and 36.9 ps at SS, which leaves its scan
+  chain unusable. The stage's shift rounds never saw these paths. They
+  held `scan_en` at 1, and in their OpenSTA sessions that stops the clock
+  at the clock gates in front of those registers, which sign-off times all
+  the same. The stage now
+  routes the clock changes before the timing rounds and leaves `scan_en`
+  free in its shift rounds, and has not run in that form
+  (`runs/layout-15.rst`).
 - Clock insertion delay, 369.9 ps against 350 (754 register pins over, the
   latest in `u_engine/u_solver/u_store`). The tree builder padded the top's
   tree to a far branch, and the repair stage's clock pull took that padding
