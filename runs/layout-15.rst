@@ -178,7 +178,15 @@ and with ``unset_case_analysis [get_ports scan_en]`` added::
               (rising edge-triggered flip-flop clocked by core_clk)
     Path Group: core_clk
 
-The same holds with propagated clocks and with clock gating checks on. So
+The same holds with propagated clocks and with clock gating checks on. On
+the top's placed database, rebuilt from the same inputs with its scan
+chains, an openroad session in shift at SS reports the path from
+``scan_in[31]`` as unconstrained, and after ``flow/top/repair_sdc.tcl``::
+
+    u_regs/request_address[10]$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_L)   15.59   40.69   25.10 (MET)
+
+The registers of ``u_engine/u_solver/u_store``, also behind clock gates,
+appear among the worst hold endpoints of ``core_clk`` only after it. So
 rounds 4 and 5 reported no hold violation on paths that sign-off times and
 fails. Why sign-off's own session clocks these registers was not traced.
 
