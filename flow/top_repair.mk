@@ -36,11 +36,13 @@ FLOW_TOP_REPAIR_FILES := $(FLOW_DIR)/top/repair_rounds.tcl $(FLOW_DIR)/top/clock
 # register 8.2% later than the routed result of layout-15 (369.9 against
 # 342.0 ps), and taking out the trunk's delay buffer after the pull put the
 # top's registers about 7 ps later, so 316 ps here stands for the 350 ps
-# limit.
+# limit. The span cap keeps a taken-out buffer's input net within 150 um,
+# near the 135 um net of layout-15 that reached 196 ps of slew at SS against
+# the 320 ps limit.
 FLOW_TOP_REPAIR := FLOW_VARIANT=repair ECO_INPUT=$(FLOW_TOP_BUILD)/eco.odb \
   ECO_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl \
   REPAIR_ROUNDS='{slow {} func clock} route {slow {setup hold} func} {fast hold func} {fast hold shift} {slow hold shift}' \
-  ECO_CLOCK_TCL=$(FLOW_DIR)/top/clock_pull.tcl ECO_SDC_TCL=$(FLOW_DIR)/top/repair_sdc.tcl CLOCK_PULL_CAP=316 CLOCK_PULL_FLOOR=45 \
+  ECO_CLOCK_TCL=$(FLOW_DIR)/top/clock_pull.tcl ECO_SDC_TCL=$(FLOW_DIR)/top/repair_sdc.tcl CLOCK_PULL_CAP=316 CLOCK_PULL_FLOOR=45 CLOCK_PULL_SPAN=150 \
   REPAIR_STRIP_SCRIPT=$(FLOW_DIR)/top/strip_wires.tcl REPAIR_STRIP_POINTS='318.55 79.01 89.81 97.37' \
   REPAIR_STRIP_PINS='u_engine/u_solver/g_coef*/SE' REPAIR_STRIP_REACH=0.3 \
   HOLD_SLACK_MARGIN=15 ECO_CLOCK_WIRE_LAYER=M5 \

@@ -203,3 +203,21 @@ The stage was changed after this run, and has not run since:
   ps in the stage against 369.9 ps in flat sign-off.
 - The nets with an M2 vertex within 0.3 um of a V1.S.2 marker lose their
   wires ahead of the first route too.
+- The pull keeps a delay buffer whose removal would leave its input's net
+  over 150 um (``CLOCK_PULL_SPAN``).
+
+A trial of the changed pull on the tree stage's database of the rebuild
+(cap 320 ps, clock nets on placement estimates, no later rounds) first
+stopped after 14 buffers::
+
+    Error: cp.tcl, 12 TypeError in method 'estimate_parasitic_net', argument 1 of type 'Net const *'
+
+A bypass had destroyed a net that an earlier bypass had put on the list
+of nets to estimate again. With the list kept current and the span cap in,
+the trial took 29 delay buffers out and kept 5 (``delaybuf_24_core_clk``
+and ``delaybuf_25_core_clk`` among them)::
+
+    Clock pull, before: top registers on core_clk 63.3 to 377.7 ps, mean 332.9 ps, 6311 over 320 ps, partition pin 171.5 ps
+    Clock pull, 29 delay buffers taken out of the top's tree: top registers on core_clk 63.3 to 353.9 ps, mean 313.9 ps, 2841 over 320 ps, partition pin 171.5 ps
+
+These are tree-stage estimates and say nothing of the routed result.

@@ -10,6 +10,7 @@ if {[info commands ::clock_arrival::latencies] eq ""} {
 set block [ord::get_db_block]
 set pull_cap [expr {$::env(CLOCK_PULL_CAP) * 1e-12}]
 set pull_floor [expr {$::env(CLOCK_PULL_FLOOR) * 1e-12}]
+set span_cap $::env(CLOCK_PULL_SPAN)
 set pull_nets {}
 
 proc pull_sta_name {name} {
@@ -61,6 +62,7 @@ proc pull_bypass {inst} {
     $iterm connect $input
   }
   lappend ::pull_nets [$input getName]
+  set ::pull_nets [lsearch -all -inline -exact -not $::pull_nets [$output getName]]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
   foreach name [lsort -unique $::pull_nets] {
@@ -74,7 +76,10 @@ pull_report "before"
 # Delay buffers on the latest registers' paths
 # The tree builder padded whole branches to its slowest one. The delay
 # buffer nearest to the latest register is taken out, unless a register
-# behind it would then come more than CLOCK_PULL_FLOOR before the mean.
+# behind it would then come more than CLOCK_PULL_FLOOR before the mean, or
+# the net that its input then drives would span more than CLOCK_PULL_SPAN
+# um. Delay buffers in a row along the trunk also repeat it, and taking
+# two of them out would leave one buffer driving both wires.
 proc pull_path {pin_name} {
   set inst [$::block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
   set iterm [$inst findITerm CLK]
@@ -98,6 +103,29 @@ proc pull_path {pin_name} {
     }
   }
   return $path
+}
+
+# Half perimeter in um of the net that a buffer's input would drive once
+# the buffer is taken out
+proc pull_span {inst} {
+  set xs {}
+  set ys {}
+  foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [ord::dbu_to_microns $span]
 }
 
 proc pull_below {net} {
@@ -149,7 +177,7 @@ while {$taken < 50} {
           set earliest [expr {min($earliest, [dict get $arrivals $pin])}]
         }
       }
-      if {$earliest - $delay < $mean - $pull_floor} {
+      if {$earliest - $delay < $mean - $pull_floor || [pull_span $inst] > $span_cap} {
         dict set refused [$inst getName] 1
         continue
       }
@@ -160,14 +188,14 @@ while {$taken < 50} {
     dict set passed $latest 1
   }
   if {$candidate eq ""} break
-  puts [format "Clock pull: %s taken out, %.1f ps, for %s at %.1f ps" [$candidate getName] \
-    [expr {$delay * 1e12}] $latest [expr {$latest_time * 1e12}]]
+  puts [format "Clock pull: %s taken out, %.1f ps, for %s at %.1f ps, its input net then %.0f um" \
+    [$candidate getName] [expr {$delay * 1e12}] $latest [expr {$latest_time * 1e12}] [pull_span $candidate]]
   pull_bypass $candidate
   incr taken
 }
 pull_report "$taken delay buffers taken out of the top's tree"
 if {[dict size $refused] > 0} {
-  puts "Clock pull: kept for the floor [lsort [dict keys $refused]]"
+  puts "Clock pull: kept for the floor or the span [lsort [dict keys $refused]]"
 }
 if {[dict size $passed] > 0} {
   puts "Clock pull: [dict size $passed] registers over the cap with no delay buffer left to take out"
