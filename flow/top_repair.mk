@@ -5,19 +5,20 @@
 # (flow/top/repair_rounds.tcl):
 #   1. SS, func: late clock branches taken in (flow/top/clock_pull.tcl) and
 #      drivers of nets over the slew limit sized up;
-#   then a route of the nets that round 1 changed;
 #   2. SS, func: setup and hold;
 #   3. FF, func: hold;
 #   4. FF, shift: hold;
 #   5. SS, shift: hold;
-#   then a route of the nets that rounds 2 to 5 changed.
+#   then a route of the nets that the rounds changed.
 #
 # A delay buffer taken out of the tree leaves its loads on its input's net,
-# which can then run over 100 um and read about 30 ps faster at FF on its
-# placement estimate than routed. The route after round 1 lets every timing
-# round read the changed clock nets extracted.
+# which the later rounds time on a placement estimate. A 135 um net read
+# about 30 ps faster at FF that way than routed, so the pull keeps a buffer
+# whose input net would span more than 80 um. Wire delay grows with the
+# square of the length, which puts the error near 10 ps, inside the 15 ps
+# hold margin.
 #
-# The first route also lays again the nets at the V1.S.2 markers of
+# The route also lays again the nets at the V1.S.2 markers of
 # REPAIR_STRIP_POINTS, which the router does not check, and the scan enable
 # nets of the solver's coefficient registers, on which the incremental route
 # stopped with DRT-1231 (flow/top/strip_wires.tcl).
@@ -36,13 +37,11 @@ FLOW_TOP_REPAIR_FILES := $(FLOW_DIR)/top/repair_rounds.tcl $(FLOW_DIR)/top/clock
 # register 8.2% later than the routed result of layout-15 (369.9 against
 # 342.0 ps), and taking out the trunk's delay buffer after the pull put the
 # top's registers about 7 ps later, so 316 ps here stands for the 350 ps
-# limit. The span cap keeps a taken-out buffer's input net within 150 um,
-# near the 135 um net of layout-15 that reached 196 ps of slew at SS against
-# the 320 ps limit.
+# limit.
 FLOW_TOP_REPAIR := FLOW_VARIANT=repair ECO_INPUT=$(FLOW_TOP_BUILD)/eco.odb \
   ECO_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl \
-  REPAIR_ROUNDS='{slow {} func clock} route {slow {setup hold} func} {fast hold func} {fast hold shift} {slow hold shift}' \
-  ECO_CLOCK_TCL=$(FLOW_DIR)/top/clock_pull.tcl ECO_SDC_TCL=$(FLOW_DIR)/top/repair_sdc.tcl CLOCK_PULL_CAP=316 CLOCK_PULL_FLOOR=45 CLOCK_PULL_SPAN=150 \
+  REPAIR_ROUNDS='{slow {} func clock} {slow {setup hold} func} {fast hold func} {fast hold shift} {slow hold shift}' \
+  ECO_CLOCK_TCL=$(FLOW_DIR)/top/clock_pull.tcl ECO_SDC_TCL=$(FLOW_DIR)/top/repair_sdc.tcl CLOCK_PULL_CAP=316 CLOCK_PULL_FLOOR=45 CLOCK_PULL_SPAN=80 \
   REPAIR_STRIP_SCRIPT=$(FLOW_DIR)/top/strip_wires.tcl REPAIR_STRIP_POINTS='318.55 79.01 89.81 97.37' \
   REPAIR_STRIP_PINS='u_engine/u_solver/g_coef*/SE' REPAIR_STRIP_REACH=0.3 \
   HOLD_SLACK_MARGIN=15 ECO_CLOCK_WIRE_LAYER=M5 \

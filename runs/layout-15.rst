@@ -195,16 +195,15 @@ The stage was changed after this run, and has not run since:
 - The rounds source ``flow/top/repair_sdc.tcl``, which leaves ``scan_en``
   free in shift, so that the shift rounds time both inputs of every
   register.
-- A route of the nets that round 1 changed follows that round, so that
-  rounds 2 to 5 read the moved clock nets extracted.
 - The clock pull passes over a register that has no delay buffer left to
   take out and goes on with the next, where it stopped before, and its
   cap is 316 ps, derived in ``flow/top_repair.mk`` from this run's 342.0
   ps in the stage against 369.9 ps in flat sign-off.
 - The nets with an M2 vertex within 0.3 um of a V1.S.2 marker lose their
-  wires ahead of the first route too.
+  wires ahead of the route too.
 - The pull keeps a delay buffer whose removal would leave its input's net
-  over 150 um (``CLOCK_PULL_SPAN``).
+  over 80 um (``CLOCK_PULL_SPAN``), so that the error of the net's
+  placement estimate stays within the hold margin.
 
 A trial of the changed pull on the tree stage's database of the rebuild
 (cap 320 ps, clock nets on placement estimates, no later rounds) first
@@ -213,11 +212,39 @@ stopped after 14 buffers::
     Error: cp.tcl, 12 TypeError in method 'estimate_parasitic_net', argument 1 of type 'Net const *'
 
 A bypass had destroyed a net that an earlier bypass had put on the list
-of nets to estimate again. With the list kept current and the span cap in,
-the trial took 29 delay buffers out and kept 5 (``delaybuf_24_core_clk``
-and ``delaybuf_25_core_clk`` among them)::
+of nets to estimate again. With the list kept current, the trial was run
+with three span caps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - span cap
+     - taken out
+     - latest top register after the pull
+     - registers over 320 ps
+   * - none (the first trial, stopped)
+     - 14
+     -
+     -
+   * - 150 um
+     - 29
+     - 353.9 ps
+     - 2,841
+   * - 80 um
+     - 31
+     - 348.7 ps
+     - 4,819
+   * - 60 um
+     - 25
+     - 360.9 ps
+     - 5,163
+
+At 80 um the pull kept ``delaybuf_24_core_clk``, ``delaybuf_25_core_clk``
+and five others, and its latest register came earliest of the three. The
+stage uses 80 um, and no route between its rounds, which would cost
+another whole-die incremental route::
 
     Clock pull, before: top registers on core_clk 63.3 to 377.7 ps, mean 332.9 ps, 6311 over 320 ps, partition pin 171.5 ps
-    Clock pull, 29 delay buffers taken out of the top's tree: top registers on core_clk 63.3 to 353.9 ps, mean 313.9 ps, 2841 over 320 ps, partition pin 171.5 ps
+    Clock pull, 31 delay buffers taken out of the top's tree: top registers on core_clk 63.3 to 348.7 ps, mean 315.8 ps, 4819 over 320 ps, partition pin 171.5 ps
 
 These are tree-stage estimates and say nothing of the routed result.

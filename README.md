@@ -38,10 +38,10 @@ corner by up to 66.1 ps, the DRC deck finds one via spacing marker, and
 clock insertion reaches 369.9 ps against 350.
 Every miss stands in `signoff/pending` with its figure and cause. These
 figures come from the repair stage as it stood at commit `32afaa6`. The
-stage has since been changed for the causes found in them (a route of the
-clock changes ahead of the timing rounds, scan enable left free in the
-shift rounds, a lower cap for the clock pull), and the changed stage has
-not run yet.
+stage has since been changed for the causes found in them (scan enable
+left free in the shift rounds, no delay buffer taken out whose input net
+would then run over 80 um, a lower cap for the clock pull), and the
+changed stage has not run yet.
 
 ## Targets and results
 
@@ -144,8 +144,7 @@ changes no wire. `make top-repair` (`flow/top_repair.mk`) then repairs that
 routed result in rounds of one corner and one mode each: the late clock
 branches taken in and the slew drivers sized at SS, setup and hold at SS,
 hold at FF in func, hold at FF and SS in shift. It routes the nets that the
-first round changed before the others time them, and those of the later
-rounds at the end, both incrementally, and its database
+rounds changed once, incrementally, and its database
 (`build/flow/top/repaired.odb`) is the one that sign-off, the own checks
 and the hand-off read.
 `make handoff` writes the hand-off views into `build/handoff/` (the top's
@@ -177,10 +176,9 @@ review or a failing test. The die outline is fixed with it at
   chain unusable. The stage's shift rounds never saw these paths. They
   held `scan_en` at 1, and in their OpenSTA sessions that stops the clock
   at the clock gates in front of those registers, which sign-off times all
-  the same. The stage now
-  routes the clock changes before the timing rounds and leaves `scan_en`
-  free in its shift rounds, and has not run in that form
-  (`runs/layout-15.rst`).
+  the same. The stage now keeps delay buffers whose removal would leave a
+  net over 80 um and leaves `scan_en` free in its shift rounds, and has not
+  run in that form (`runs/layout-15.rst`).
 - Clock insertion delay, 369.9 ps against 350 (754 register pins over, the
   latest in `u_engine/u_solver/u_store`). The tree builder padded the top's
   tree to a far branch, and the repair stage's clock pull took that padding
