@@ -3,22 +3,24 @@
 # The flow's repair stage routes every net again after its rounds, so this
 # stage repairs that result in rounds of one corner and one mode each
 # (flow/top/repair_rounds.tcl):
-#   1. SS, func: late clock branches taken in (flow/top/clock_pull.tcl) and
-#      drivers of nets over the slew limit sized up;
+#   1. SS, func: cells moved off a V1.S.2 marker, late clock branches taken
+#      in (flow/top/clock_pull.tcl) and drivers of nets over the slew limit
+#      sized up (flow/top/repair_clock.tcl);
+#   then a route of the nets that round 1 changed, so that the later rounds
+#   time the changed clock nets on extracted wires;
 #   2. SS, func: setup and hold;
 #   3. FF, func: hold;
 #   4. FF, shift: hold;
 #   5. SS, shift: hold;
 #   then a route of the nets that the rounds changed.
 #
-# A delay buffer taken out of the tree leaves its loads on its input's net,
-# which the later rounds time on a placement estimate. A 135 um net read
-# about 30 ps faster at FF that way than routed, so the pull keeps a buffer
-# whose input net would span more than 80 um. Wire delay grows with the
-# square of the length, which puts the error near 10 ps, inside the 15 ps
-# hold margin.
+# A delay buffer taken out of the tree leaves its loads on its input's net.
+# On a placement estimate a 135 um net of that kind read about 30 ps faster
+# at FF than routed, so the rounds after the first time those nets routed.
+# The pull still keeps a buffer whose input net would span more than
+# 150 um, which bounds the error of the estimate that it decides on.
 #
-# The route also lays again the nets at the V1.S.2 markers of
+# The first route also lays again the nets at the V1.S.2 markers of
 # REPAIR_STRIP_POINTS, which the router does not check, and the scan enable
 # nets of the solver's coefficient registers, on which the incremental route
 # stopped with DRT-1231 (flow/top/strip_wires.tcl).
@@ -29,7 +31,7 @@
 # Its database and final views are those of the ORFS variant "repair".
 
 FLOW_TOP_REPAIR_RESULTS := $(FLOW_BUILD)/top/orfs/results/asap7/etdfe_top/repair
-FLOW_TOP_REPAIR_FILES := $(FLOW_DIR)/top/repair_rounds.tcl $(FLOW_DIR)/top/clock_pull.tcl \
+FLOW_TOP_REPAIR_FILES := $(FLOW_DIR)/top/repair_rounds.tcl $(FLOW_DIR)/top/clock_pull.tcl $(FLOW_DIR)/top/repair_clock.tcl \
   $(FLOW_DIR)/top/slew_eco.tcl $(FLOW_DIR)/top/strip_wires.tcl $(FLOW_DIR)/top/repair_sdc.tcl \
   $(FLOW_DIR)/top/eco_sdc.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/top_repair.mk
 
@@ -40,10 +42,11 @@ FLOW_TOP_REPAIR_FILES := $(FLOW_DIR)/top/repair_rounds.tcl $(FLOW_DIR)/top/clock
 # limit.
 FLOW_TOP_REPAIR := FLOW_VARIANT=repair ECO_INPUT=$(FLOW_TOP_BUILD)/eco.odb \
   ECO_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl \
-  REPAIR_ROUNDS='{slow {} func clock} {slow {setup hold} func} {fast hold func} {fast hold shift} {slow hold shift}' \
-  ECO_CLOCK_TCL=$(FLOW_DIR)/top/clock_pull.tcl ECO_SDC_TCL=$(FLOW_DIR)/top/repair_sdc.tcl CLOCK_PULL_CAP=316 CLOCK_PULL_FLOOR=45 CLOCK_PULL_SPAN=80 \
+  REPAIR_ROUNDS='{slow {} func clock} route {slow {setup hold} func} {fast hold func} {fast hold shift} {slow hold shift}' \
+  ECO_CLOCK_TCL=$(FLOW_DIR)/top/repair_clock.tcl ECO_SDC_TCL=$(FLOW_DIR)/top/repair_sdc.tcl CLOCK_PULL_CAP=316 CLOCK_PULL_FLOOR=45 CLOCK_PULL_SPAN=150 \
   REPAIR_STRIP_SCRIPT=$(FLOW_DIR)/top/strip_wires.tcl REPAIR_STRIP_POINTS='318.55 79.01 89.81 97.37' \
   REPAIR_STRIP_PINS='u_engine/u_solver/g_coef*/SE' REPAIR_STRIP_REACH=0.3 \
+  REPAIR_MOVE_CELLS='u_engine/u_solver/u_store/g_row[2].g_column[3].g_word.u_gate/u_gate 1 u_engine/u_solver/u_store/_09832_ 1' \
   HOLD_SLACK_MARGIN=15 ECO_CLOCK_WIRE_LAYER=M5 \
   ECO_SWAP_MODE=func ECO_SWAP_METHOD=repair ECO_SWAP_SETUP_MARGIN=5
 
