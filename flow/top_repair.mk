@@ -18,7 +18,9 @@
 # On a placement estimate a 135 um net of that kind read about 30 ps faster
 # at FF than routed, so the rounds after the first time those nets routed.
 # The pull still keeps a buffer whose input net would span more than
-# 150 um, which bounds the error of the estimate that it decides on.
+# 160 um, which bounds the error of the estimate that it decides on. On the
+# routed top delaybuf_25_core_clk, whose removal layout-15 made, merges
+# nets of 154 um, and delaybuf_24_core_clk, ahead of it, 197 um.
 #
 # The first route also lays again the nets at the V1.S.2 markers of
 # REPAIR_STRIP_POINTS, which the router does not check, and the scan enable
@@ -43,7 +45,7 @@ FLOW_TOP_REPAIR_FILES := $(FLOW_DIR)/top/repair_rounds.tcl $(FLOW_DIR)/top/clock
 FLOW_TOP_REPAIR := FLOW_VARIANT=repair ECO_INPUT=$(FLOW_TOP_BUILD)/eco.odb \
   ECO_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl \
   REPAIR_ROUNDS='{slow {} func clock} route {slow {setup hold} func} {fast hold func} {fast hold shift} {slow hold shift}' \
-  ECO_CLOCK_TCL=$(FLOW_DIR)/top/repair_clock.tcl ECO_SDC_TCL=$(FLOW_DIR)/top/repair_sdc.tcl CLOCK_PULL_CAP=316 CLOCK_PULL_FLOOR=45 CLOCK_PULL_SPAN=150 \
+  ECO_CLOCK_TCL=$(FLOW_DIR)/top/repair_clock.tcl ECO_SDC_TCL=$(FLOW_DIR)/top/repair_sdc.tcl CLOCK_PULL_CAP=316 CLOCK_PULL_FLOOR=45 CLOCK_PULL_SPAN=160 \
   REPAIR_STRIP_SCRIPT=$(FLOW_DIR)/top/strip_wires.tcl REPAIR_STRIP_POINTS='318.55 79.01 89.81 97.37' \
   REPAIR_STRIP_PINS='u_engine/u_solver/g_coef*/SE' REPAIR_STRIP_REACH=0.3 \
   REPAIR_MOVE_CELLS='u_engine/u_solver/u_store/g_row[2].g_column[3].g_word.u_gate/u_gate 1 u_engine/u_solver/u_store/_09832_ 1' \
