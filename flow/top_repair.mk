@@ -30,12 +30,16 @@
 # The rounds read flow/top/repair_sdc.tcl, which leaves scan_en free in
 # shift. Held at 1 it stops the clock at every clock gate in OpenSTA.
 #
+# The steps run flow/top/repair_eco.tcl, which is flow/scripts/eco.tcl with
+# the parasitics estimated again after the fillers of a routed round's
+# database are taken out (EST-0104 otherwise).
+#
 # Its database and final views are those of the ORFS variant "repair".
 
 FLOW_TOP_REPAIR_RESULTS := $(FLOW_BUILD)/top/orfs/results/asap7/etdfe_top/repair
 FLOW_TOP_REPAIR_FILES := $(FLOW_DIR)/top/repair_rounds.tcl $(FLOW_DIR)/top/clock_pull.tcl $(FLOW_DIR)/top/repair_clock.tcl \
   $(FLOW_DIR)/top/slew_eco.tcl $(FLOW_DIR)/top/strip_wires.tcl $(FLOW_DIR)/top/repair_sdc.tcl \
-  $(FLOW_DIR)/top/eco_sdc.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/top_repair.mk
+  $(FLOW_DIR)/top/eco_sdc.tcl $(FLOW_DIR)/top/repair_eco.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/top_repair.mk
 
 # The cap is the session's arrival at SS. Flat sign-off read the latest
 # register 8.2% later than the routed result of layout-15 (369.9 against
@@ -43,7 +47,7 @@ FLOW_TOP_REPAIR_FILES := $(FLOW_DIR)/top/repair_rounds.tcl $(FLOW_DIR)/top/clock
 # top's registers about 7 ps later, so 316 ps here stands for the 350 ps
 # limit.
 FLOW_TOP_REPAIR := FLOW_VARIANT=repair ECO_INPUT=$(FLOW_TOP_BUILD)/eco.odb \
-  ECO_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl \
+  ECO_SCRIPT=$(FLOW_DIR)/top/repair_eco.tcl \
   REPAIR_ROUNDS='{slow {} func clock} route {slow {setup hold} func} {fast hold func} {fast hold shift} {slow hold shift}' \
   ECO_CLOCK_TCL=$(FLOW_DIR)/top/repair_clock.tcl ECO_SDC_TCL=$(FLOW_DIR)/top/repair_sdc.tcl CLOCK_PULL_CAP=316 CLOCK_PULL_FLOOR=45 CLOCK_PULL_SPAN=160 \
   REPAIR_STRIP_SCRIPT=$(FLOW_DIR)/top/strip_wires.tcl REPAIR_STRIP_POINTS='318.55 79.01 89.81 97.37' \
