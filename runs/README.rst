@@ -431,3 +431,26 @@ run is the ``.rst`` file of its name.
      - 65,656 cells without buffers and ties
      - SIGNOFF OPEN: size, slack, drc (a first run gave FAIL, the V1.S.2
        marker not being on the list)
+   * - ``layout-16``
+     - both levels rebuilt from an empty build folder, then the top's
+       repair stage (``make top-repair``) with a route of its clock
+       changes ahead of its timing rounds, to GDS
+     - +5.5 after the stage
+     - 0
+     - +13.8 at FF in func and in shift (stage's own figures)
+     - 0
+     - 0 after each incremental route (three restarts on DRT-1231 in all)
+     - 473 other nets' wires changed by the last route
+     - rebuild repeats ``layout-14``; hold met in both modes; clock
+       insertion 369.8 ps; the stage ran in two parts around an EST-0104
+       fix
+   * - ``signoff-14``
+     - ``signoff run`` on the top of ``layout-16``
+     - +5.5 (SS, func)
+     - 0
+     - +13.8 (FF, func and shift)
+     -
+     - pass (116 of 578 windows)
+     - 65,656 cells without buffers and ties
+     - SIGNOFF FAIL on ``levels`` alone (no whole run of the rebuilt
+       partition yet), size open; power seems to leave the partitions out

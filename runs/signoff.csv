@@ -21,16 +21,16 @@ etdfe_top,bench_latency_max_cycles,48
 etdfe_top,bench_point_cycles,1024
 etdfe_top,bench_refit_cycles,2284
 etdfe_top,bench_sustained_samples_per_kcycle,1000
-etdfe_top,cell_area_um2,11089.5
+etdfe_top,cell_area_um2,11088.2
 etdfe_top,core_area_um2,56044.9
 etdfe_top,die_area_um2,57135.5
 etdfe_top,excepted_endpoints,8
 etdfe_top,exceptions,6
-etdfe_top,hold_slack_ns,-0.066103
+etdfe_top,hold_slack_ns,0.013803
 etdfe_top,max_delays_ns,1
 etdfe_top,period_ns,1
-etdfe_top,power_mw,135.899
-etdfe_top,setup_slack_ns,0.005042
+etdfe_top,power_mw,5.54197
+etdfe_top,setup_slack_ns,0.005543
 etdfe_top,synth_cells,71357
 etdfe_top,timed_endpoints,42286
-etdfe_top,wire_length_um,495201
+etdfe_top,wire_length_um,495282

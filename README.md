@@ -12,7 +12,7 @@ with its ten SRAM macros, hardened once and placed twice, and `etdfe_top`.
 
 ![etdfe_top after routing](doc/images/etdfe_top_final.png)
 
-*The die after routing and the last repair (run `layout-15`), 338.04 x 169.02 um, cells only:
+*The die after routing and the last repair (run `layout-16`), 338.04 x 169.02 um, cells only:
 `u_chain0` north and `u_chain1` south (mirrored), each with its SRAM row
 along the spine and its I/Q delay memory in the west third, the engine in
 the spine and the register file and clock root in the east column. Made by
@@ -30,18 +30,19 @@ and `signoff-11`.
 The top's RTL changed once after the freeze, for two failing tests
 (`runs/verify-2.rst`): the AXI slave acts only on a complete handshake, and
 the AXI clock divider is held only once the register file has taken the
-reset. The top was built with it in `layout-14` and then repaired on its
-routed database in `layout-15` (`make top-repair`), which `make signoff`
-reads. It gave SIGNOFF OPEN (`signoff-13`). It is three times its
-planned size, hold misses in func at FF by 17.5 ps and in shift at every
-corner by up to 66.1 ps, the DRC deck finds one via spacing marker, and
-clock insertion reaches 369.9 ps against 350.
-Every miss stands in `signoff/pending` with its figure and cause. These
-figures come from the repair stage as it stood at commit `32afaa6`. The
-stage has since been changed for the causes found in them (scan enable
-left free in the shift rounds, no delay buffer taken out whose input net
-would then run over 80 um, a lower cap for the clock pull), and the
-changed stage has not run yet.
+reset. The top was built with it in `layout-14`, rebuilt from an empty
+build folder and repaired on its routed database in `layout-16` (`make
+top-repair`), which `make signoff` reads. Its whole sign-off run
+(`signoff-14`) gave SIGNOFF FAIL on one item: `levels`, because the
+partition's GDS, rebuilt on this machine, had no whole sign-off run of its
+own yet. Setup and hold in both modes at every corner, slew, DRC and LVS
+pass, and the top's size stays open. The top is three times its
+planned size, and clock insertion from `core_clk` reaches 369.8 ps against
+350 ps, 0.6 ps over the 369.2 ps listed before the RTL's repair. Every miss
+stands in `signoff/pending` with its figure and cause. In `layout-16` the
+repair stage ran in two parts, the second resumed from the database of its
+first route after a fix for the stop between them (`runs/layout-16.rst`);
+it has not run in one go since that fix.
 
 ## Targets and results
 
@@ -54,27 +55,27 @@ changed stage has not run yet.
 | refit after both captures | 256 + 2048 / LANES cycles | 2284 against 2304 (LANES = 1) | `verify-1`, bench `test=refit` |
 | RTL coverage, lines and branches | at least 90% | top 100% and 99.9%, partition 100% and 100% | `verify-1` |
 | partition cells at synthesis | plan 21,000, limit 63,000 | 45,685 | `layout-6`, `layout-8` |
-| top cells | plan 8,000, limit 24,000 | **71,359 at synthesis, 65,656 in the final netlist without buffers and ties (over)** | `layout-14`, `signoff-13` |
+| top cells | plan 8,000, limit 24,000 | **71,359 at synthesis, 65,656 in the final netlist without buffers and ties (over)** | `layout-14`, `signoff-14` |
 | die outline | about 2:1 at 53% | 338.04 x 169.02 um, 53.05% | `layout-1` |
 | partition setup at SS, func | met | +0.3 ps, at the output `out_q[1]` | `signoff-7`, `signoff-10` |
 | partition hold at FF | met | +12.5 ps | `signoff-7`, `signoff-10` |
 | partition slew, capacitance | within Liberty's limits | pass, 0 pins over; clock slew 56.1 ps at TT against 60 | `signoff-7`, `signoff-10` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff-7`, `signoff-10`, `signoff-11` |
-| top clock slew at TT | at most 60 ps | 48.6 ps, 0 pins over | `signoff-13` |
-| port-register skew, top | 50 ps (core_clk), 100 ps (axi_clk) | pass; 19.9 ps (core_clk), 63.4 ps (AXI group) | `signoff-13`, `make clock-insertion` |
-| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN; open: size, slack, drc** | `signoff-13` |
-| top setup at SS, func | met | +5.0 ps | `signoff-13` |
-| top hold, func and shift | met | **func -17.5 ps at FF (21 endpoints in `u_engine/u_control`), met at TT and SS; shift -66.1 ps at FF, -57.0 ps at TT and -36.9 ps at SS from `scan_in[31]` and at the register file's scan inputs** | `signoff-13` |
-| top slew | within Liberty's limits | pass, 0 pins over | `signoff-13` |
-| clock insertion delay | 350 ps, 420 ps through the divider | **core_clk up to 369.9 ps at SS, 754 pins over 350 ps** (latest in `u_engine/u_solver/u_store`; partition SRAM clocks up to 327.0 ps); axi_clk up to 376.7 ps and `s_axi_aclk` at 362.6 ps | `layout-15`, `make clock-insertion` |
+| top clock slew at TT | at most 60 ps | 48.6 ps, 0 pins over | `signoff-14` |
+| port-register skew, top | 50 ps (core_clk), 100 ps (axi_clk) | pass; 27.2 ps (core_clk), 63.5 ps (AXI group) at SS | `signoff-14` |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL; failed: levels (no whole run of the rebuilt partition yet); open: size** | `signoff-14` |
+| top setup at SS, func | met | +5.5 ps | `signoff-14` |
+| top hold, func and shift | met | +13.8 ps at FF, +22.7 ps at TT, +33.6 ps at SS, the same in both modes | `signoff-14` |
+| top slew | within Liberty's limits | pass, 0 pins over (worst 298.3 ps at FF against 320) | `signoff-14` |
+| clock insertion delay | 350 ps, 420 ps through the divider | **core_clk up to 369.8 ps at SS, 1,956 pins over 350 ps** (latest in `u_engine/u_solver/u_store`; partition SRAM clocks up to 328.3 ps); axi_clk up to 377.9 ps and `s_axi_aclk` at 363.9 ps | `layout-16`, `make clock-insertion` |
 | port-register skew, partition | at most 50 ps | 26.8 ps | `signoff-7`, `signoff-10` |
-| SLVT share of cells | at most 32% | partition 0.78%, top 3.09%, die 1.80% | `layout-15`, `make utilization` |
+| SLVT share of cells | at most 32% | partition 0.78%, top 3.08%, die 1.79% | `layout-16`, `make utilization` |
 | static IR drop, partition | 0.5% (of the 3%) | 0.466% | `signoff-7`, `signoff-10` |
-| static IR drop, top | 2.5% | 1.29% | `signoff-13` |
+| static IR drop, top | 2.5% | 1.29% (`signoff-13`); 0.45% in `signoff-14`, whose power seems to leave the partitions out | `signoff-13`, `signoff-14` |
 | DRC, LVS, antennas, partition | clean | pass (LVS by trace; the kit has no antenna rules) | `signoff-7` |
-| DRC, LVS, top | clean | **DRC: 1 marker of V1.S.2 in the windows the deck ran**; LVS pass (by trace) | `signoff-13` |
-| power, sustained workload | | 135.9 mW | `signoff-13` |
-| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658 (`layout-8`); top 15 x 653 or 654 and 1 x 425 (`layout-3`); all 32 chains at the top's ports shift in the final netlists (`layout-15`) | `layout-8`, `layout-3`, `layout-15` |
+| DRC, LVS, top | clean | pass in the 116 of 578 windows the deck ran; LVS pass (by trace) | `signoff-14` |
+| power, sustained workload | | 135.9 mW (`signoff-13`); 5.5 mW in `signoff-14`, about the former less twice the partition's 65.1 mW | `signoff-13`, `signoff-14` |
+| scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658 (`layout-8`); top 15 x 653 or 654 and 1 x 425 (`layout-3`); all 32 chains at the top's ports shift in the final netlists (`layout-16`) | `layout-8`, `layout-3`, `layout-16` |
 
 ## Repository
 
@@ -141,12 +142,13 @@ builder's late delay buffers, leaves and clock gates are taken out or moved
 to earlier branches. It places both rounds' repairs first and then routes every net
 of the top once from its guides, and ends with a threshold swap that
 changes no wire. `make top-repair` (`flow/top_repair.mk`) then repairs that
-routed result in rounds of one corner and one mode each: the late clock
-branches taken in and the slew drivers sized at SS, setup and hold at SS,
-hold at FF in func, hold at FF and SS in shift. It routes the nets that the
-rounds changed once, incrementally, and its database
-(`build/flow/top/repaired.odb`) is the one that sign-off, the own checks
-and the hand-off read.
+routed result in rounds of one corner and one mode each: at SS a clock
+gate moved off a via spacing marker, the late clock branches taken in and
+the slew drivers sized, then an incremental route of those changes; then
+setup and hold at SS, hold at FF in func, and hold at FF and SS in shift
+with `scan_en` left free, then an incremental route of the nets that these
+rounds changed. Its database (`build/flow/top/repaired.odb`) is the one
+that sign-off, the own checks and the hand-off read.
 `make handoff` writes the hand-off views into `build/handoff/` (the top's
 and the partition's netlists and SPEF, Liberty for each mode and corner
 written under the sign-off constraints, with the AXI arcs measured by
@@ -167,27 +169,31 @@ review or a failing test. The die outline is fixed with it at
   netlist against 24,000; plan 8,000). The engine's float solver, point
   pass and sums take about 65,000 cells. Cutting it is an architecture
   change of the engine and goes through the design review first.
-- Hold of the top (`layout-15`). In func 21 engine control endpoints miss
-  at FF by up to 17.5 ps. The clock pull of `make top-repair` took a delay
-  buffer out whose input net then runs 135 um to that branch, and the hold
-  round timed the net on a placement estimate about 30 ps faster than the
-  routed wire. In shift the register file's scan and configuration inputs
-  miss by up to 66.1 ps at FF and 36.9 ps at SS, which leaves its scan
-  chain unusable. The stage's shift rounds never saw these paths. They
-  held `scan_en` at 1, and in their OpenSTA sessions that stops the clock
-  at the clock gates in front of those registers, which sign-off times all
-  the same. The stage now keeps delay buffers whose removal would leave a
-  net over 80 um and leaves `scan_en` free in its shift rounds, and has not
-  run in that form (`runs/layout-15.rst`).
-- Clock insertion delay, 369.9 ps against 350 (754 register pins over, the
-  latest in `u_engine/u_solver/u_store`). The tree builder padded the top's
-  tree to a far branch, and the repair stage's clock pull took that padding
-  in only as far as its floor allowed (`runs/layout-14.rst`,
-  `runs/layout-15.rst`).
+- Clock insertion delay from `core_clk`, 369.8 ps against 350 (1,956
+  register pins over, the latest in `u_engine/u_solver/u_store` and
+  `u_engine/u_points`), 0.6 ps over the 369.2 ps listed before the RTL's
+  repair. The tree builder padded the top's tree to a far branch and runs
+  its trunk west to x 168 um and back east. The repair stage's clock pull
+  takes out the delay buffers it can; the last one on the latest
+  registers' path, `delaybuf_24_core_clk`, is held by the pull's floor,
+  and taking it out anyway made the latest register later
+  (`runs/layout-16.rst`). Closing the rest needs a new tree for the top.
+- The top's `levels` item needs a whole sign-off run of the partition
+  rebuilt on this machine, and `signoff-14` ran before one. Its power, 5.5
+  mW, is about `signoff-13`'s 135.9 mW less twice the partition's 65.1 mW,
+  so it seems to leave the partitions out for the same reason, and its IR
+  drop with it; this is read from the figures and was not traced in the
+  command's reports.
+- `make top-repair` ran in two parts in `layout-16`: its rounds after the
+  first route stopped with EST-0104 until `flow/top/repair_eco.tcl` was
+  added, and the stage was resumed from its first route's database. It has
+  not run in one go since, and a run from `make` is expected, not shown,
+  to give the same database.
 - Each incremental route of the top runs whole-die passes of about 12
   minutes and has stopped on DRT-1231 (a pin without access point) on pins
-  that no round touched; the stage removes those nets' wires and routes
-  again. The router's cause was not traced.
+  that no round touched, three times in `layout-16`; the stage removes
+  those nets' wires and routes again, and gives up after four tries. The
+  router's cause was not traced.
 - The partition meets setup at SS by 0.3 ps, at the output `out_q[1]`
   (`signoff-7`). The buffer swap skips paths to ports, because OpenSTA
   crashes on their points.
