@@ -453,4 +453,5 @@ run is the ``.rst`` file of its name.
      - pass (116 of 578 windows)
      - 65,656 cells without buffers and ties
      - SIGNOFF FAIL on ``levels`` alone (no whole run of the rebuilt
-       partition yet), size open; power seems to leave the partitions out
+       partition yet; passed alone after the partition's SIGNOFF PASS),
+       size open; power seems to leave the partitions out

@@ -44,9 +44,20 @@ which is close to this figure plus twice the partition's 65.1 mW in
 ``runs/signoff.csv``; so the run seems to have counted no power for the two
 partitions, for want of their own run, and the IR drop (0.45% on VDD
 against 1.29%) with it. This is read from the figures; the command's power
-report was not traced. ``runs/signoff.csv``
-holds what this run wrote, the power with it. A whole run of the partition
-(``signoff run signoff/etdfe_chain.toml -j 12``) was started after it.
+report was not traced. ``runs/signoff.csv`` holds what this run wrote.
+
+A whole run of the partition, ``signoff run signoff/etdfe_chain.toml -j
+12``, followed; its record check passed, its main figures within 2% of
+``runs/signoff.csv`` (setup +0.3 ps, hold +12.5 ps, 65.1 mW)::
+
+    SIGNOFF PASS etdfe_chain: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+and then ``signoff run signoff/etdfe_top.toml --only levels``::
+
+    PASS  levels       1 of 1 items passed, 9 s
+
+So every group of the top's whole run but ``size`` has now passed on this
+database, though not in one run.
 
 .. list-table::
    :header-rows: 1

@@ -33,10 +33,11 @@ the AXI clock divider is held only once the register file has taken the
 reset. The top was built with it in `layout-14`, rebuilt from an empty
 build folder and repaired on its routed database in `layout-16` (`make
 top-repair`), which `make signoff` reads. Its whole sign-off run
-(`signoff-14`) gave SIGNOFF FAIL on one item: `levels`, because the
+(`signoff-14`) gave SIGNOFF FAIL on one item, `levels`, because the
 partition's GDS, rebuilt on this machine, had no whole sign-off run of its
-own yet. Setup and hold in both modes at every corner, slew, DRC and LVS
-pass, and the top's size stays open. The top is three times its
+own yet; that run then gave SIGNOFF PASS, and a run of `--only levels` on
+the top passed. Setup and hold in both modes at every corner, slew, DRC
+and LVS pass, and the top's size stays open. The top is three times its
 planned size, and clock insertion from `core_clk` reaches 369.8 ps against
 350 ps, 0.6 ps over the 369.2 ps listed before the RTL's repair. Every miss
 stands in `signoff/pending` with its figure and cause. In `layout-16` the
@@ -63,7 +64,7 @@ it has not run in one go since that fix.
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff-7`, `signoff-10`, `signoff-11` |
 | top clock slew at TT | at most 60 ps | 48.6 ps, 0 pins over | `signoff-14` |
 | port-register skew, top | 50 ps (core_clk), 100 ps (axi_clk) | pass; 27.2 ps (core_clk), 63.5 ps (AXI group) at SS | `signoff-14` |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL; failed: levels (no whole run of the rebuilt partition yet); open: size** | `signoff-14` |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL; failed: levels (no whole run of the rebuilt partition yet), which passed in a run of its own after the partition's; open: size** | `signoff-14` |
 | top setup at SS, func | met | +5.5 ps | `signoff-14` |
 | top hold, func and shift | met | +13.8 ps at FF, +22.7 ps at TT, +33.6 ps at SS, the same in both modes | `signoff-14` |
 | top slew | within Liberty's limits | pass, 0 pins over (worst 298.3 ps at FF against 320) | `signoff-14` |
@@ -179,11 +180,13 @@ review or a failing test. The die outline is fixed with it at
   and taking it out anyway made the latest register later
   (`runs/layout-16.rst`). Closing the rest needs a new tree for the top.
 - The top's `levels` item needs a whole sign-off run of the partition
-  rebuilt on this machine, and `signoff-14` ran before one. Its power, 5.5
-  mW, is about `signoff-13`'s 135.9 mW less twice the partition's 65.1 mW,
-  so it seems to leave the partitions out for the same reason, and its IR
-  drop with it; this is read from the figures and was not traced in the
-  command's reports.
+  rebuilt on this machine, and `signoff-14` ran before one; the item
+  passed in a run of its own afterwards, so no whole run of the top has
+  given SIGNOFF OPEN on this database yet. Its power, 5.5 mW, is about
+  `signoff-13`'s 135.9 mW less twice the partition's 65.1 mW, so it seems
+  to leave the partitions out for the same reason, and its IR drop with
+  it; this is read from the figures and was not traced in the command's
+  reports.
 - `make top-repair` ran in two parts in `layout-16`: its rounds after the
   first route stopped with EST-0104 until `flow/top/repair_eco.tcl` was
   added, and the stage was resumed from its first route's database. It has
