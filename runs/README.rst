@@ -454,4 +454,4 @@ run is the ``.rst`` file of its name.
      - 65,656 cells without buffers and ties
      - SIGNOFF FAIL on ``levels`` alone (no whole run of the rebuilt
        partition yet; passed alone after the partition's SIGNOFF PASS),
-       size open; power seems to leave the partitions out
+       size open; power and IR, run again alone, 135.8 mW and 1.29%

@@ -43,8 +43,7 @@ one. The power group gave 5.5 mW, against 135.9 mW in ``signoff-13``,
 which is close to this figure plus twice the partition's 65.1 mW in
 ``runs/signoff.csv``; so the run seems to have counted no power for the two
 partitions, for want of their own run, and the IR drop (0.45% on VDD
-against 1.29%) with it. This is read from the figures; the command's power
-report was not traced. ``runs/signoff.csv`` holds what this run wrote.
+against 1.29%) with it; the later run below confirms this in its note.
 
 A whole run of the partition, ``signoff run signoff/etdfe_chain.toml -j
 12``, followed; its record check passed, its main figures within 2% of
@@ -56,8 +55,18 @@ and then ``signoff run signoff/etdfe_top.toml --only levels``::
 
     PASS  levels       1 of 1 items passed, 9 s
 
-So every group of the top's whole run but ``size`` has now passed on this
-database, though not in one run.
+and ``signoff run signoff/etdfe_top.toml --only power,ir -j 8 --record``,
+which counted the partitions this time and renewed the power figure in
+``runs/signoff.csv``::
+
+    PASS  power        3 of 3 items passed, 463 s
+            note: each etdfe_chain counts with the 65.14 mW of its own run
+    PASS  ir           2 of 2 items passed, 655 s
+    figures: power_mw=135.83
+
+with IR drop 1.26% on VDD and 1.29% on VSS. So every group of the top's
+whole run but ``size`` has now passed on this database, though not in one
+run.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +97,8 @@ database, though not in one run.
      - pass (116 of 578 windows)
    * - IR drop, power
      - 1.29%, 135.9 mW
-     - 0.45%, 5.5 mW, which seem to leave the partitions out (above)
+     - 1.29% (VSS), 135.8 mW in the run of power and IR alone; 0.45% and
+       5.5 mW in the whole run, without the partitions (above)
    * - wire
      - 495.2 mm
      - 495.3 mm

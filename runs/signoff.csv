@@ -29,7 +29,7 @@ etdfe_top,exceptions,6
 etdfe_top,hold_slack_ns,0.013803
 etdfe_top,max_delays_ns,1
 etdfe_top,period_ns,1
-etdfe_top,power_mw,5.54197
+etdfe_top,power_mw,135.827
 etdfe_top,setup_slack_ns,0.005543
 etdfe_top,synth_cells,71357
 etdfe_top,timed_endpoints,42286

@@ -72,10 +72,10 @@ it has not run in one go since that fix.
 | port-register skew, partition | at most 50 ps | 26.8 ps | `signoff-7`, `signoff-10` |
 | SLVT share of cells | at most 32% | partition 0.78%, top 3.08%, die 1.79% | `layout-16`, `make utilization` |
 | static IR drop, partition | 0.5% (of the 3%) | 0.466% | `signoff-7`, `signoff-10` |
-| static IR drop, top | 2.5% | 1.29% (`signoff-13`); 0.45% in `signoff-14`, whose power seems to leave the partitions out | `signoff-13`, `signoff-14` |
+| static IR drop, top | 2.5% | 1.29% (VSS; VDD 1.26%) | `signoff-14`, run of power and IR alone |
 | DRC, LVS, antennas, partition | clean | pass (LVS by trace; the kit has no antenna rules) | `signoff-7` |
 | DRC, LVS, top | clean | pass in the 116 of 578 windows the deck ran; LVS pass (by trace) | `signoff-14` |
-| power, sustained workload | | 135.9 mW (`signoff-13`); 5.5 mW in `signoff-14`, about the former less twice the partition's 65.1 mW | `signoff-13`, `signoff-14` |
+| power, sustained workload | | 135.8 mW, the partitions at 65.1 mW each | `signoff-14`, run of power and IR alone |
 | scan chains | at most about 800 flops, every chain shifts | partition 8 x 657 or 658 (`layout-8`); top 15 x 653 or 654 and 1 x 425 (`layout-3`); all 32 chains at the top's ports shift in the final netlists (`layout-16`) | `layout-8`, `layout-3`, `layout-16` |
 
 ## Repository
@@ -182,11 +182,9 @@ review or a failing test. The die outline is fixed with it at
 - The top's `levels` item needs a whole sign-off run of the partition
   rebuilt on this machine, and `signoff-14` ran before one; the item
   passed in a run of its own afterwards, so no whole run of the top has
-  given SIGNOFF OPEN on this database yet. Its power, 5.5 mW, is about
-  `signoff-13`'s 135.9 mW less twice the partition's 65.1 mW, so it seems
-  to leave the partitions out for the same reason, and its IR drop with
-  it; this is read from the figures and was not traced in the command's
-  reports.
+  given SIGNOFF OPEN on this database yet. The whole run counted no power
+  for the partitions for the same reason (5.5 mW); the power and IR
+  groups run again after the partition's run gave 135.8 mW and 1.29%.
 - `make top-repair` ran in two parts in `layout-16`: its rounds after the
   first route stopped with EST-0104 until `flow/top/repair_eco.tcl` was
   added, and the stage was resumed from its first route's database. It has
